@@ -1,0 +1,667 @@
+Beryl-BTB interface specification
+=================================
+
+``beryl_btb`` takes fetch requests from the fetch unit and returns one prediction per lookup, for two hardware threads that share every table. It learns from the fill bus, which it also carries one cycle, from branch resolutions, and from lines that it prefetches. It is controlled through an AXI4-Lite port and tested through an IEEE 1149.1 TAP. This specification gives what is seen at its ports and registers. Clocks, floorplan and budgets are given in the plan.
+
+Ports
+-----
+
+Every port is a scalar or a packed vector (``input logic [47:0] fetch_req_addr``). A valid/ready pair transfers at a rising edge of its clock at which both are high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 6 10 56
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - clk
+     - in
+     - 1
+     -
+     - core clock, 1.176 ns
+   * - rst_n
+     - in
+     - 1
+     - clk
+     - core reset, active low
+   * - fetch_req_valid
+     - in
+     - 1
+     - clk
+     - fetch request
+   * - fetch_req_ready
+     - out
+     - 1
+     - clk
+     - registered, low in core reset, in the walk and during MBIST
+   * - fetch_req_addr
+     - in
+     - 48
+     - clk
+     - byte address of the next fetch, bits 1:0 ignored
+   * - fetch_req_thread
+     - in
+     - 1
+     - clk
+     - thread of the request
+   * - pred_valid
+     - out
+     - 1
+     - clk
+     - registered, a prediction of thread pred_thread is presented
+   * - pred_ready
+     - in
+     - 2
+     - clk
+     - bit t accepts a prediction of thread t
+   * - pred_thread
+     - out
+     - 1
+     - clk
+     - thread of the prediction
+   * - pred_target
+     - out
+     - 48
+     - clk
+     - predicted next fetch address, bits 1:0 zero
+   * - pred_slot
+     - out
+     - 4
+     - clk
+     - slot of the predicted branch, 15 when not taken
+   * - pred_type
+     - out
+     - 2
+     - clk
+     - 00 none (next line), 01 conditional, 10 jump or call, 11 return
+   * - pred_taken
+     - out
+     - 1
+     - clk
+     - 1 when pred_type is not 00
+   * - pred_meta
+     - out
+     - 68
+     - clk
+     - prediction details returned with resolutions, section Predictions
+   * - fill_in
+     - in
+     - 576
+     - clk
+     - fill bus from the L2 interface, section Fill bus
+   * - fill_out
+     - out
+     - 576
+     - clk
+     - fill_in one clk cycle later, to the instruction cache
+   * - pf_req_valid
+     - out
+     - 1
+     - clk
+     - prefetch request
+   * - pf_req_ready
+     - in
+     - 1
+     - clk
+     - L2 interface accepts the request
+   * - pf_req_addr
+     - out
+     - 42
+     - clk
+     - line address, named pf_req_addr[47:6]
+   * - pf_req_thread
+     - out
+     - 1
+     - clk
+     - thread on whose behalf the line is requested
+   * - res_valid
+     - in
+     - 1
+     - clk
+     - branch resolution
+   * - res_ready
+     - out
+     - 1
+     - clk
+     - registered, section Resolutions
+   * - res_data
+     - in
+     - 120
+     - clk
+     - resolution, section Resolutions
+   * - axi_clk
+     - in
+     - 1
+     -
+     - AXI clock, 2.352 ns, rising edges on every other rising edge of clk
+   * - axi_rst_n
+     - in
+     - 1
+     - axi_clk
+     - AXI reset, active low
+   * - axi_awvalid, axi_awaddr[7:0]
+     - in
+     - 1, 8
+     - axi_clk
+     - write address
+   * - axi_awready
+     - out
+     - 1
+     - axi_clk
+     -
+   * - axi_wvalid, axi_wdata[31:0], axi_wstrb[3:0]
+     - in
+     - 1, 32, 4
+     - axi_clk
+     - write data
+   * - axi_wready
+     - out
+     - 1
+     - axi_clk
+     -
+   * - axi_bvalid, axi_bresp[1:0]
+     - out
+     - 1, 2
+     - axi_clk
+     - write response, bresp always 00
+   * - axi_bready
+     - in
+     - 1
+     - axi_clk
+     -
+   * - axi_arvalid, axi_araddr[7:0]
+     - in
+     - 1, 8
+     - axi_clk
+     - read address
+   * - axi_arready
+     - out
+     - 1
+     - axi_clk
+     -
+   * - axi_rvalid, axi_rdata[31:0], axi_rresp[1:0]
+     - out
+     - 1, 32, 2
+     - axi_clk
+     - read data, rresp always 00
+   * - axi_rready
+     - in
+     - 1
+     - axi_clk
+     -
+   * - tck, tms, tdi
+     - in
+     - 1
+     - tck
+     - TAP, tck 20 ns, asynchronous to clk
+   * - trst_n
+     - in
+     - 1
+     - async
+     - TAP reset, active low
+   * - tdo, tdo_en
+     - out
+     - 1
+     - tck
+     - change on the falling edge of tck, tdo_en high in Shift-DR and Shift-IR
+   * - scan_en, test_mode
+     - in
+     - 1
+     -
+     - held per mode, section Test modes
+   * - scan_in
+     - in
+     - 16
+     -
+     - scan chain inputs, connected by the flow
+   * - scan_out
+     - out
+     - 16
+     -
+     - scan chain outputs, connected by the flow (0 before stitching)
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - default
+     - legal
+     - meaning
+   * - RAS_DEPTH
+     - 16
+     - 12 to 24
+     - entries of each thread's return stack
+   * - IDCODE_VALUE
+     - 32'h1B7B0001
+     - bit 0 = 1
+     - value of the TAP's IDCODE register
+
+Tables
+------
+
+A byte address holds the line in bits 47:6 and the slot in bits 5:2. The branch in slot s of line L has the address {L, s, 2'b00}. Each table is indexed by bits of the line, and its tag holds the thread in its top bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - table
+     - sets
+     - index
+     - tag
+     - ways
+   * - unconditional
+     - 256
+     - addr[13:6]
+     - {thread, addr[29:14]}, 17 bits
+     - 8, way w in unconditional macro w
+   * - conditional
+     - 128
+     - addr[12:6]
+     - {thread, addr[24:13]}, 13 bits
+     - 8, ways 2c and 2c+1 in bits 31:0 and 63:32 of conditional macro c
+   * - return
+     - 64
+     - addr[11:6]
+     - {thread, addr[33:12]}, 23 bits
+     - 2, way w in return macro w
+
+.. list-table::
+   :header-rows: 1
+
+   * - entry
+     - bits, from bit 0
+   * - unconditional, 64 bits
+     - [0] valid, [2:1] kind, [6:3] slot, [46:7] target bits 41:2, [63:47] tag
+   * - conditional, 32 bits
+     - [0] valid, [4:1] slot, [16:5] offset in instructions (signed), [18:17] counter, [31:19] tag
+   * - return, 28 bits
+     - [0] valid, [4:1] slot, [27:5] tag
+
+The kind of an unconditional entry is 00 for a direct jump, 01 for a direct call, 10 for an indirect jump and 11 for an indirect call. Its target is {branch address bits 47:42, target bits 41:2, 2'b00}, and a target whose bits 47:42 differ from the branch's is never installed or rewritten. A conditional target is the branch address plus the sign-extended offset times four, in 48 bits. A return's target is the top of its thread's return stack.
+
+The counter predicts taken when its bit 1 is set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter
+     - state
+     - after a taken outcome
+     - after a not-taken outcome
+   * - 11
+     - strongly taken
+     - 11
+     - 10
+   * - 10
+     - weakly taken
+     - 11
+     - 00
+   * - 01
+     - weakly not taken
+     - 11
+     - 00
+   * - 00
+     - strongly not taken
+     - 01
+     - 00
+
+A conditional installed by the predecoder starts at 10 if its offset is negative and at 01 otherwise. One installed from a resolution starts at 10.
+
+Every entry has a not-recently-used bit in flops. A prediction sets the bit of the way that it predicted from, in P3 when it enters the prediction queue. A write of an install or a target rewrite sets the bit of the written way. If setting a bit would make every bit of its set 1, the other bits of the set are cleared instead. The victim of an install is the lowest invalid way, or else the lowest way whose bit is 0. The walk clears every bit.
+
+Predictions
+-----------
+
+A lookup reads one set of every table for its fetch address. Its candidates are the valid entries with an equal tag and a slot at or after the fetch slot, of a table and a thread that are enabled in CTRL. Unconditional and return candidates predict taken, and a conditional candidate predicts taken when its counter's bit 1 is set. The predicted branch is the taken candidate with the lowest slot. In the same slot, an unconditional entry wins over a return, and a return over a conditional. In the same table and slot the lowest way wins.
+
+A lookup without a taken candidate gives pred_type 00, pred_taken 0, pred_slot 15 and pred_target {line + 1, 6'b0}. After a taken prediction the thread fetches next from the target, at the target's slot. After a not-taken prediction it fetches slot 0 of the next line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pred_meta bits
+     - field
+   * - 4:0
+     - return stack pointer of the thread before this prediction's push or pop
+   * - 6:5
+     - table of the predicted branch, coded as pred_type (00 none)
+   * - 9:7
+     - way of the predicted branch
+   * - 11:10
+     - counter of the predicted branch, 00 unless it is a conditional
+   * - 19:12
+     - passed mask, in which bit w is set when conditional way w is a candidate with counter bit 1 clear and a slot from the fetch slot up to but not including the predicted slot (up to slot 15 when not taken)
+   * - 35:20
+     - counter of passed way w, at bits 21+2w:20+2w
+   * - 67:36
+     - slot of passed way w, at bits 39+4w:36+4w
+
+Fields of ways outside the passed mask, and the way and counter fields of a not-taken prediction, are zero.
+
+The block presents at most one prediction per cycle, of thread pred_thread. It transfers when pred_valid and pred_ready[pred_thread] are both high. A prediction that does not transfer stays queued, and in the next cycle the block may present the other thread's prediction instead, so pred_valid and the prediction fields may change without a transfer. The predictions of one thread go out in the order of their lookups. The first prediction after a fetch request is presented ahead of the other thread's queued predictions. Otherwise the threads take turns, and the order between threads is free.
+
+Pipeline timing
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - 0
+     - A fetch request transfers and is captured in the request register.
+   * - 1
+     - P0 issues it, with the highest priority. The macros capture the index at the end of the cycle.
+   * - 2
+     - P1, the macros read.
+   * - 3
+     - P2, compare and select.
+   * - 4
+     - P3, target mux. The prediction is written to the port register or the queue, and a taken target drives the P0 index path in this cycle.
+   * - 5
+     - The prediction is presented (pred_valid high), if pred_ready of its thread has kept the queue clear.
+
+P0 takes, in this order: the registered fetch request, a taken redirect from P3, the threads' next lines (alternating when both can issue), then installs and target rewrites. Among these, an install waiting for its write goes first, then a target rewrite, then the probe of a new install. During the walk only the walk's writes issue (section Invalidation walk).
+
+A taken prediction therefore issues its target three cycles after its own lookup, and the thread's two lookups issued in between are squashed, which is two bubbles per taken prediction. A redirect displaced by the other thread's fetch request waits one cycle in its thread's next-address register, which costs that thread a third bubble. This is the only exception to the three-cycle redirect. Code without taken branches runs at one lookup per cycle for one thread alone or for both together.
+
+A thread issues only while its six-entry prediction queue can take every lookup that it has in flight, counted as six less its queued predictions and its lookups in P0 to P3, from registered state. A thread issues nothing until its first fetch request after a core reset, and nothing from a misprediction or an MBIST run until its next fetch request. A thread disabled in CTRL still issues, and every prediction of it is not taken.
+
+A fetch request of thread t that transfers in cycle c squashes every lookup of t issued up to cycle c and every prediction of t that has not transferred by the end of cycle c. From cycle c+1 the block presents no prediction of t made before the request. A redirect of such a lookup is dropped. The return stack is not changed by the squash.
+
+Return stack
+------------
+
+Each thread has RAS_DEPTH entries of 48 bits and a pointer ptr to the top entry. A push of a writes ptr = (ptr + 1) mod RAS_DEPTH and then stack[ptr] = a. A pop returns stack[ptr] and writes ptr = (ptr - 1) mod RAS_DEPTH. A push at full depth overwrites the oldest entry, and a pop of an empty stack wraps and returns a stale entry. No count is kept.
+
+P3 pushes the branch address plus 4 for a predicted call (unconditional kind 01 or 11) and pops for a predicted return, whose target is the entry popped. A core reset sets ptr to 0 and leaves the entries undefined. A return predicted from an entry not written since the reset has an undefined target, which is unknown in a four-state simulation, as is every lookup that its redirect reaches.
+
+Fill bus
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - fill_in bits
+     - field
+   * - 511:0
+     - 16 instructions, slot i at bits 32i+31:32i
+   * - 553:512
+     - line address bits 47:6
+   * - 554
+     - valid
+   * - 555
+     - thread of the request that brought the line
+   * - 575:556
+     - bus owner's sideband, forwarded and never read
+
+Every bit of fill_in appears on fill_out exactly one clk cycle later, through every reset and in every mode except scan shift, in which fill_out shows the scan chain through the fill register. That register has no reset, so fill_in[554] must be driven to a known value by the last cycle of a core reset.
+
+When the register holds a valid line and the install enable (CTRL bit 5) is set, the predecoder examines every slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - entry
+   * - JAL with rd x1 or x5
+     - direct call, target pc + J-immediate
+   * - JAL with any other rd
+     - direct jump, target pc + J-immediate
+   * - JALR (funct3 000) with rd x1 or x5
+     - indirect call, not installed
+   * - JALR (funct3 000) with rd x0 and rs1 x1 or x5
+     - return, installed in the return table
+   * - any other JALR (funct3 000)
+     - indirect jump, not installed
+   * - BRANCH with funct3 000, 001, 100, 101, 110 or 111
+     - conditional, offset = B-immediate / 4
+
+A JAL or branch whose byte offset has bit 1 set is not installed, nor is a JAL whose target's bits 47:42 differ from the pc's, nor an entry of a table that is disabled in CTRL. The entries are tagged with the thread in fill_in[555] and the line's address. The first four installable entries of a line, lowest slots first, are pushed into the install queue after a fixed latency of a few cycles. Each further installable entry of the line is dropped and counted in LINE_DROPS.
+
+The install queue holds 16 entries. In one cycle a resolution's install is pushed first and then the predecoder's entries, lowest slot first, and each entry that finds the queue full is dropped and counted in QUEUE_DROPS. The queue is popped only in cycles in which P0 has nothing else to issue. An install probes its set through P0 to P2 and is dropped if a valid entry with the same tag and slot is found. Otherwise it writes its victim way. A conditional install is written through the conditional macro's write port in the cycle after P2. An unconditional or return install needs another idle P0 cycle for its write. An install to the same table and set as an install between its probe and its write waits in P0 until that write is done.
+
+Prefetch
+--------
+
+A call or return predicted in P3 while the prefetch enable (CTRL bit 6) is set requests the line of its target and then up to PF_DEPTH lines after it, one per cycle. A new call or return replaces the lines that the previous one has not yet requested. A line is not requested again when its thread and line equal one of the last eight requests pushed into the prefetch queue. The queue holds four requests. A request that finds it full is dropped, counted in PREFETCH_DROPS and not remembered by that filter. The head of the queue is held on pf_req_addr and pf_req_thread with pf_req_valid high until pf_req_ready accepts it. Only a core reset clears the queue and the filter. The L2 interface returns a requested line on the fill bus with pf_req_thread in fill_in[555].
+
+Resolutions
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - res_data bits
+     - field
+   * - 47:0
+     - branch address
+   * - 95:48
+     - resolved target (don't care for a not-taken conditional)
+   * - 96
+     - thread
+   * - 99:97
+     - kind: 000 conditional, 001 direct jump, 010 direct call, 011 indirect jump, 100 indirect call, 101 return, 110 and 111 reserved
+   * - 100
+     - taken
+   * - 101
+     - mispredicted
+   * - 102
+     - hit, the branch was named in pred_meta (predicted or passed over)
+   * - 105:103
+     - way, from pred_meta (valid when hit)
+   * - 107:106
+     - counter, from pred_meta (valid when hit, conditional)
+   * - 112:108
+     - return stack pointer from pred_meta[4:0] of the prediction that covered the branch
+   * - 119:113
+     - reserved, zero, ignored
+
+res_ready is low during core reset, the walk and MBIST, while the rewrite buffer holds a target rewrite that is not yet written or is about to take one, and for single cycles in which the conditional write port is reserved for an install's write. It does not wait for room in the install queue, so a resolution's install that finds the queue full is dropped and counted in QUEUE_DROPS. A resolution trains the tables only when its thread's enable and its table's enable are set in CTRL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - hit
+     - training
+   * - conditional
+     - 1
+     - The next counter is written into way res_data[105:103] of the branch's set through the write port, with a 2-bit mask and without a read, in the cycle after the transfer.
+   * - conditional
+     - 0
+     - If taken, an install with counter 10 and offset (target - branch address) / 4, when that fits 12 bits. Nothing if not taken.
+   * - direct jump, direct call
+     - 0
+     - An install with the resolved target.
+   * - direct jump, direct call
+     - 1
+     - Nothing.
+   * - indirect jump, indirect call
+     - 1
+     - If mispredicted and taken, the whole entry of way res_data[105:103] is rewritten with the resolved target in an idle P0 cycle, without a probe. Nothing otherwise.
+   * - indirect jump, indirect call
+     - 0
+     - An install with the resolved target.
+   * - return
+     - 0
+     - An install into the return table.
+   * - return
+     - 1
+     - Nothing.
+   * - reserved
+     -
+     - Nothing.
+
+The counter write and the rewrite are blind. They land in the named way even if another branch has replaced the entry since the prediction.
+
+A resolution with the mispredicted bit set, of any kind, restores its thread's return stack pointer to res_data[112:108] and then applies the branch's own push (a call pushes its address plus 4) or pop (a return). It also squashes the thread's lookups and queued predictions and stops the thread until its next fetch request. The resolution is registered at the port, so all this takes effect at the end of cycle c+1 for a resolution that transfers in cycle c. A prediction of the thread can still be presented in cycle c+1, and from cycle c+2 none made before the resolution is presented. A misprediction's resolution must transfer no later than the fetch request that redirects for it. A fetch request in the same cycle as its resolution is applied after the resolution.
+
+Invalidation walk
+-----------------
+
+The walk runs after every core reset, after every MBIST run (complete or aborted) and on a FLUSH write. It takes exactly 256 cycles and writes row r (0 to 255) to zero in every macro, the conditional macros at row r[6:0] and the return macros at row r[5:0], and it clears every not-recently-used bit. fetch_req_ready and res_ready fall before the walk starts and stay low until it ends, and P0 issues nothing but the walk meanwhile. STATUS bit 0 is high while it runs.
+
+When a walk starts, the install queue is emptied, and installs already probed, a pending target rewrite and a pending counter write are discarded. Entries that the predecoder pushes during the walk are kept and installed after it. Lookups in flight complete normally, and queued predictions are kept and presented. After a FLUSH walk each thread resumes from its next fetch address, including a redirect from P3 that arrived during the walk. After the walk that follows a core reset or an MBIST run both threads wait for a fetch request.
+
+Control registers
+-----------------
+
+The AXI4-Lite port runs on axi_clk, with 8-bit addresses and 32-bit data, and every response is OKAY. It takes one write and one read at a time. axi_awready and axi_wready are registered and rise together for one cycle, in the cycle after both valids are seen with no write response pending, so a write address and its data transfer together. axi_bvalid rises in the next cycle and stays high until axi_bready. axi_arready likewise rises for one cycle after axi_arvalid is seen with no read response pending, and axi_rvalid rises in the next cycle and stays high until axi_rready. wstrb selects the bytes written. Other addresses read 0 and ignore writes, and unnamed bits read 0. A write reaches the core within two clk cycles of its acceptance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 16 12 12 53
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x00
+     - CTRL
+     - RW
+     - 0x0000007F
+     - 0 thread 0 enable, 1 thread 1 enable, 2 unconditional table enable, 3 conditional table enable, 4 return table enable, 5 install (predecode) enable, 6 prefetch enable
+   * - 0x04
+     - PF_DEPTH
+     - RW
+     - 0x00000002
+     - 2:0 lines requested after a call's or return's target line, 0 to 7
+   * - 0x08
+     - FLUSH
+     - W1S, R
+     - 0
+     - 0 a write of 1 starts a walk, reads 1 from that write until the walk ends and during every other walk
+   * - 0x0C
+     - STATUS
+     - RO
+     -
+     - 0 walk running, 1 MBIST running, 2 core in reset, 3 thread 0 stopped, 4 thread 1 stopped
+   * - 0x10
+     - LINE_DROPS
+     - RO, write clears
+     - 0
+     - 15:0 installable entries beyond the first four of a line
+   * - 0x14
+     - QUEUE_DROPS
+     - RO, write clears
+     - 0
+     - 15:0 install queue entries dropped because the queue was full
+   * - 0x18
+     - PREFETCH_DROPS
+     - RO, write clears
+     - 0
+     - 15:0 prefetch requests dropped because the prefetch queue was full
+
+A cleared thread enable masks that thread's candidates and its training, and a cleared table enable masks that table's candidates, installs and training. Entries already in the install queue are still installed. A thread is stopped (STATUS bits 3 and 4) while it waits for a fetch request, after a core reset, a misprediction or an MBIST run. The drop counters count in the clk domain and saturate at 0xFFFF, and a core reset clears them. A write to a counter's address with at least one strobe bit set clears it, whatever its data. A clear and an increment in the same clk cycle leave 0.
+
+TAP and MBIST
+-------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures 0001. Registers shift from bit 0. tdo and tdo_en change on the falling edge of tck.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - data register
+   * - IDCODE
+     - 0001, selected by reset
+     - 32 bits, captures IDCODE_VALUE
+   * - MBIST_CTRL
+     - 1000
+     - 1 bit, start. It captures its value and is written on Update-DR.
+   * - MBIST_STATUS
+     - 1001
+     - 16 bits, read only, captured on Capture-DR: bit 0 busy, bit 1 done, bits 15:2 fail of macros 13 to 0
+   * - BYPASS
+     - 1111 and every other code
+     - 1 bit, captures 0
+
+The macros are numbered 0 to 7 for unconditional ways 0 to 7, 8 to 11 for conditional macros 0 to 3, and 12 and 13 for return macros 0 and 1. MBIST_CTRL is written only on Update-DR with MBIST_CTRL selected, and it is cleared whenever the TAP is in Test-Logic-Reset, whether trst_n or tms put it there.
+
+The start bit reaches clk through a two-flop synchronizer. While it is 1 and the controller is not done, the controller runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0) on all 14 macros at once, each over its own depth (256, 128 or 64 rows), with solid data. The conditional macros are read through the read port and written through the write port with a full mask. Each macro has a sticky fail bit. A run takes about 2,560 clk cycles. done then stays 1 while start is 1. When start returns to 0 the controller goes idle and clears done, and the fail bits keep their value until the next run starts. A start that falls during a run aborts it. busy, done and the fail bits reach tck through two-flop synchronizers, and the fail bits are stable once done is read as 1.
+
+When a run starts, the core stops issuing, squashes its lookups in flight and its queued predictions, empties the install queue and drops installs already probed. A walk in progress is abandoned. fetch_req_ready and res_ready fall one cycle after the run starts and stay low until the run and the walk after it have ended. A fetch request that transfers in that one cycle is kept, and its thread resumes from it after the walk. Entries that the predecoder finds during the run are discarded and never installed.
+
+Resets
+------
+
+rst_n and axi_rst_n are synchronized in their own domains, and each reset ends at the second rising edge of its clock that samples the port high. trst_n acts asynchronously. No port accepts a transfer while the logic behind it is in reset, and the first cycle after the reset ends (after the walk, for the core ports) can carry a transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - reset alone
+     - during the reset
+     - afterwards
+   * - rst_n (core)
+     - fetch_req_ready, res_ready, pred_valid and pf_req_valid are low. fill_out still follows fill_in. STATUS bit 2 reads 1 and the drop counters read 0. The AXI registers and the TAP keep their state, and an MBIST run aborts.
+     - Queues, pointers and counters are empty or zero, and return stack entries are undefined. The walk runs, and fetch_req_ready rises when it ends, about 260 clk cycles after rst_n rises. Both threads wait for a fetch request. If MBIST_CTRL still holds start, the run begins again after the reset and the walk follows it. A FLUSH written before or during the reset is served by the walk after the reset, and FLUSH reads 1 while that walk runs.
+   * - axi_rst_n (AXI)
+     - axi_awready, axi_wready, axi_arready, axi_bvalid and axi_rvalid are low. A transaction in progress is lost.
+     - The AXI registers hold their reset values, and the core uses CTRL 0x7F and PF_DEPTH 2 from then on. The core keeps running. No walk starts, and the drop counters keep their counts.
+   * - trst_n (TAP)
+     - The TAP is in Test-Logic-Reset, with tdo_en low.
+     - The instruction register holds IDCODE and MBIST_CTRL is 0. An MBIST run in progress aborts, and the walk follows it. The core and the AXI port are otherwise unaffected.
+
+Test modes
+----------
+
+scan_en and test_mode are held at 0 in functional use and during MBIST. In shift mode (scan_en 1, test_mode 1) every flop of the clk and axi_clk domains shifts along its chain, and every macro's enables (ce and we, or ren and wen) are forced low so that the macros keep their contents. In capture mode (scan_en 0, test_mode 1) the reset synchronizers are bypassed, so rst_n and axi_rst_n act directly, and the observation flops capture the XOR of each group of eight macro input pins. The TAP and its registers are not in the chains.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - requests
+     - outcome
+   * - A fetch request of thread a and a taken redirect of thread b in the same P0 cycle
+     - The fetch request issues. The redirect waits one cycle in b's next-address register and issues next, a third bubble for b. a's prediction is presented five cycles after its transfer.
+   * - A fetch request and a redirect or queued prediction of the same thread
+     - The request squashes them (section Pipeline timing).
+   * - Two fetch requests of one thread in successive cycles
+     - The second squashes the first's lookup. Only the second's predictions are presented.
+   * - A lookup and an install or rewrite on a single-port macro
+     - The lookup issues and the install waits for an idle P0 cycle. A lookup issued after the write's P0 cycle sees the new entry, and one issued before it sees the old one.
+   * - A counter write and a lookup of the same conditional row in one cycle
+     - The lookup reads the old counter. A lookup issued in a later cycle reads the new one.
+   * - A counter write and a conditional install's write
+     - They never share a cycle, because res_ready is low for the cycle in which they would meet. The install writes first.
+   * - Two installs to one set
+     - The second waits in P0 until the first is written, then probes. It is dropped if it is the same branch and otherwise takes another victim, so both are kept in distinct ways.
+   * - A target rewrite and an install that chose the same way
+     - The entry written later stands.
+   * - A resolution's install and predecoded entries in one cycle
+     - The resolution's entry is pushed first, then the predecoded entries by slot.
+   * - A flush and queued installs
+     - The queue is emptied and probed installs are discarded when the walk starts. Entries pushed during the walk are installed after it.
+   * - A FLUSH write during a walk
+     - Accepted with no further effect. A write in the last four cycles of a walk may also start a second walk, and either outcome is correct. FLUSH reads 1 until the last walk ends.
+   * - A CTRL, PF_DEPTH or counter write during a walk
+     - Takes effect as at any other time.
+   * - A FLUSH write during an MBIST run or a core reset
+     - Served by the walk that follows the run or the reset.
+   * - A misprediction's resolution and its fetch request in one cycle
+     - The resolution is applied first, then the request.
+   * - A misprediction's resolution and a call or return of the same thread in P3
+     - A call or return in P3 in the transfer cycle pushes or pops, and the restore in the next cycle sets the pointer regardless. One in P3 in the next cycle is squashed and neither pushes nor pops.
+   * - MBIST started during traffic
+     - As given in section TAP and MBIST. Predictions already transferred stand, and both threads wait for a fetch request afterwards, except a thread whose request transferred in the cycle the run started.
+   * - MBIST started during a walk
+     - The walk is abandoned, and a full walk follows the run.
+   * - A drop counter clear and a read of that counter
+     - The read returns the count before or after the clear. Their order is free within two clk cycles.
+   * - A new call or return while the prefetch lines of the previous one are still being requested
+     - The new one replaces the remaining lines.
+   * - One line requested for both threads
+     - Both are requested, since the filter compares thread and line.
