@@ -1,7 +1,7 @@
 Beryl-BTB design review
 =======================
 
-The plan was reviewed before design work, from the requirements and the plan alone. The review worked concrete cases through it step by step, recomputed its budgets, and kept only faults that could be shown with a failing case. The plan was changed for every finding. Findings 1 to 11 come from the review of the first plan. R1 to R4 come from the review of the revised architecture. Each row names the testbench run (``+test=NAME``) or flow run that covers it.
+The plan was reviewed before design work, from the requirements and the plan alone. The review worked concrete cases through it step by step, recomputed its budgets, and kept only faults that could be shown with a failing case. The plan was changed for every finding. Findings 1 to 11 come from the review of the first plan. R1 to R4 come from the review of the revised architecture. Each row names the testbench run (``+test=NAME``) that covers it, or the flow check where the finding is outside the testbench's reach.
 
 .. list-table::
    :header-rows: 1
@@ -15,7 +15,7 @@ The plan was reviewed before design work, from the requirements and the plan alo
    * - 1
      - Thread 0's fetch request transfers in cycle 0 and thread 1's taken redirect takes P0 in cycle 1, so thread 0's prediction is presented in cycle 6, one cycle over the five-cycle bound. An install in P0 delays it the same way.
      - high
-     - The registered fetch request is first in P0. A displaced redirect waits one cycle in its thread's next-address register, a third bubble and the only exception to the three-cycle redirect.
+     - The registered fetch request is first in P0. A displaced redirect waits one cycle in its thread's next-address register, which costs that thread a third bubble.
      - ``+test=redirect``
    * - 2
      - An indirect jump installed with target T1 resolves to T2. Its install probe finds the same tag and slot and is dropped, so the entry keeps T1 and mispredicts every time.
@@ -31,7 +31,7 @@ The plan was reviewed before design work, from the requirements and the plan alo
      - With both threads streaming no P0 cycle is idle. Forcing an install slot once the queue is half full would cost 125 to 250 lookups per 1,000 cycles, against one lookup per cycle.
      - high
      - Installs use idle P0 cycles only, and dropped entries are counted. lookups_per_kcycle is measured with a valid line on the fill bus every cycle.
-     - ``+test=workload`` (lookups_per_kcycle), ``+test=install_update`` (installs complete while pred_ready is low)
+     - ``+test=workload`` (lookups_per_kcycle with a fill line every cycle), ``+test=install_update`` (installs complete while pred_ready is low)
    * - 5
      - At power-up trst_n is low and tck is stopped. A synchronous TAP reset never acts, so MBIST_CTRL can wake with start set and take every macro through the BIST muxes during traffic.
      - high
@@ -51,39 +51,39 @@ The plan was reviewed before design work, from the requirements and the plan alo
      - The mbist mode clocked only clk and tck, so the AXI registers were unclocked and the axi_* ports unconstrained in that mode.
      - medium
      - axi_clk runs at 2.352 ns in the mbist mode, with its port budgets.
-     - signoff run, mbist mode
+     - no testbench run, sign-off in the mbist mode
    * - 9
      - The redirect-loop budget assumed SLVT gate delays and a 60 ps clock to output without saying so, and left out the derate of the clock branches. In RVT the loop takes about 1,250 ps and P2 about 1,300 ps, against 1,176 ps.
      - medium
      - The loop, P2 and the predecoder are mapped low-Vt with SDFHx4 launch registers, the clock-branch derate is in the budget, and the SLVT share stays under 25%.
-     - placement timing at SS
+     - no testbench run, placed timing at SS
    * - 10
      - Six VDD bumps carry 26 mA each. With sparse straps the M8 and M9 sheet takes 1.1% to 2.0% and the M5 straps over a 256x64 another 0.8%, close to the 3% limit.
      - medium
      - M8 and M9 are close to solid (each rail at least 40% of both layers), M5 and M6 run at the platform's pitch over the macros, and the IR drop is estimated on the floorplan before placement.
-     - own IR script
+     - no testbench run, the project's own IR script
    * - 11
      - One RAS_DEPTH step moves about 150 instances, about 1,800 over the accepted range, while placement and routing add about 8,000. Set from the first synthesis, the block lands near 58,000.
      - medium
      - The count is sign-off's placed cell count of the routed block. RAS_DEPTH is set from the first placed run, and a remaining gap is recorded against the planned size, never closed by adding logic.
-     - first placed run's instance count
+     - no testbench run, the first placed run's instance count
    * - R1
      - Thread 1 misses on line L, and the L2 interface returns L on the fill bus, which carries no thread. The predecoder cannot tag the entries with thread 1, so thread 1's lookups of L never hit them.
      - high
-     - fill_in[555] carries the thread of the request that brought the line, and the predecoder tags every entry with it. The prefetch request carries pf_req_thread, and the prefetch filter compares thread and line.
-     - ``+test=prefetch``
+     - fill_in bit 555 carries the thread of the request that brought the line, and the predecoder tags every entry with the thread held in the fill register. The new output pf_req_thread gives the thread of each prefetch request, and the prefetch filter compares thread and line.
+     - ``+test=review`` (lines filled and prefetched for thread 1), ``+test=prefetch`` (one line for both threads)
    * - R2
      - FLUSH is written while both threads stream. The walk has the last place in P0 and P0 has no idle cycle, so the walk never advances and FLUSH reads 1 indefinitely.
      - high
-     - The walk owns every P0 cycle for exactly 256 cycles. Each thread keeps its next fetch address and resumes from it afterwards, probed installs are discarded, the install queue is emptied, and lookups in flight complete.
-     - ``+test=control``
+     - The walk owns P0 for exactly 256 cycles, and no lookup or install issues meanwhile. Each thread keeps its next fetch address, including a redirect that arrives in the walk's first cycles, and resumes from it afterwards. Probed installs and a waiting target rewrite are discarded, the install queue is emptied, and lookups in flight complete.
+     - ``+test=control`` (flush under two-thread traffic)
    * - R3
      - A stuck-at fault on the functional side of a BIST mux (an index, data or enable bit of a macro) is seen by no scan flop, because the macros are not scanned, and MBIST drives the macro through the other mux input.
      - high
-     - 162 observation scan flops capture XOR groups of eight macro input pins at the BIST mux outputs in test_mode. Every macro's enables are forced low while scan_en is high, so that shifting keeps the macro contents.
-     - ``+test=review``, and the scan shift simulation
+     - 162 observation scan flops beside the macros (10 per 256x64, 18 per 128x64, 5 per 64x28) capture XOR groups of eight macro input pins at the BIST mux outputs. They are clocked through a clock gate enabled by test_mode, kept through synthesis and stitched into the chains. Every macro's enables are forced low while scan_en is high, so that shifting keeps the macro contents and a pattern can preload a macro and read it back.
+     - ``+test=review`` (macro contents survive scan shift), and the scan shift simulation
    * - R4
      - One thread runs straight-line code with pred_ready high. Its four-entry prediction queue covers only the four lookups in flight and the port cycle, so it issues four lookups in five cycles, 800 per 1,000 cycles, against one lookup per cycle.
      - medium
-     - Each thread's prediction queue has six entries, and freed space is registered. The workload run adds lookups_1t_per_kcycle, with a goal of at least 1,000.
-     - ``+test=workload`` (lookups_1t_per_kcycle)
+     - Each thread's prediction queue has six entries, and freed space is registered. The workload run reports lookups_1t_per_kcycle (one thread on straight-line code, pred_ready high, over 1,000 cycles) against its own goal of at least 1,000.
+     - ``+test=workload`` (lookups_1t_per_kcycle), ``+test=review``

@@ -310,7 +310,7 @@ The counter predicts taken when its bit 1 is set.
 
 A conditional installed by the predecoder starts at 10 if its offset is negative and at 01 otherwise. One installed from a resolution starts at 10.
 
-Every entry has a not-recently-used bit in flops. A prediction sets the bit of the way that it predicted from, in P3 when it enters the prediction queue. A write of an install or a target rewrite sets the bit of the written way. If setting a bit would make every bit of its set 1, the other bits of the set are cleared instead. The victim of an install is the lowest invalid way, or else the lowest way whose bit is 0. The walk clears every bit.
+Every entry has a not-recently-used bit in flops. A taken prediction sets the bit of the way that it predicted from, and an install sets the bit of the way that it writes. Target rewrites and counter writes leave the bits unchanged. If setting a bit would make every bit of its set 1, the other bits of the set are cleared instead. The bits are updated at the end of P3, in issue order, and an install's probe reads them in P2 with the update made by P3 in the same cycle forwarded. The victim of an install is the lowest invalid way, or else the lowest way whose bit is 0.
 
 Predictions
 -----------
@@ -341,7 +341,7 @@ A lookup without a taken candidate gives pred_type 00, pred_taken 0, pred_slot 1
 
 Fields of ways outside the passed mask, and the way and counter fields of a not-taken prediction, are zero.
 
-The block presents at most one prediction per cycle, of thread pred_thread. It transfers when pred_valid and pred_ready[pred_thread] are both high. A prediction that does not transfer stays queued, and in the next cycle the block may present the other thread's prediction instead, so pred_valid and the prediction fields may change without a transfer. The predictions of one thread go out in the order of their lookups. The first prediction after a fetch request is presented ahead of the other thread's queued predictions. Otherwise the threads take turns, and the order between threads is free.
+The block presents at most one prediction per cycle, of thread pred_thread. It transfers when pred_valid and pred_ready[pred_thread] are both high. A prediction that does not transfer stays queued, and in the next cycle the block may present the other thread's prediction instead, so pred_valid and the prediction fields may change without a transfer. The predictions of one thread go out in the order of their lookups. The first prediction after a fetch request is presented in the cycle after its P3, ahead of anything queued. Otherwise, whenever the other thread has a prediction waiting, the next cycle presents that thread's oldest one, whether or not the present prediction transferred. Two threads with predictions waiting therefore alternate cycle by cycle.
 
 Pipeline timing
 ---------------
@@ -366,11 +366,13 @@ Pipeline timing
 
 P0 takes, in this order: the registered fetch request, a taken redirect from P3, the threads' next lines (alternating when both can issue), then installs and target rewrites. Among these, an install waiting for its write goes first, then a target rewrite, then the probe of a new install. During the walk only the walk's writes issue (section Invalidation walk).
 
-A taken prediction therefore issues its target three cycles after its own lookup, and the thread's two lookups issued in between are squashed, which is two bubbles per taken prediction. A redirect displaced by the other thread's fetch request waits one cycle in its thread's next-address register, which costs that thread a third bubble. This is the only exception to the three-cycle redirect. Code without taken branches runs at one lookup per cycle for one thread alone or for both together.
+A taken prediction therefore issues its target three cycles after its own lookup, and the thread's two lookups issued in between are squashed, which is two bubbles per taken prediction. Code without taken branches runs at one lookup per cycle for one thread alone or for both together.
 
-A thread issues only while its six-entry prediction queue can take every lookup that it has in flight, counted as six less its queued predictions and its lookups in P0 to P3, from registered state. A thread issues nothing until its first fetch request after a core reset, and nothing from a misprediction or an MBIST run until its next fetch request. A thread disabled in CTRL still issues, and every prediction of it is not taken.
+A thread issues a next line only while its queued predictions and its lookups in P1 to P3 number fewer than six. The count is taken from registers, so a prediction that transfers in the same cycle is not yet counted as gone. A redirect frees the credit of the lookups that it squashes in the same cycle, so its target issues whenever the thread has at most four predictions queued. A redirect that cannot issue, because the other thread's fetch request takes P0 or because the queue is too full, waits in its thread's next-address register. It issues in the next cycle in which P0 has no fetch request or redirect and the queue has room, ahead of the other thread's next line. A redirect displaced by one fetch request therefore costs its thread exactly one more bubble.
 
-A fetch request of thread t that transfers in cycle c squashes every lookup of t issued up to cycle c and every prediction of t that has not transferred by the end of cycle c. From cycle c+1 the block presents no prediction of t made before the request. A redirect of such a lookup is dropped. The return stack is not changed by the squash.
+A thread issues nothing until its first fetch request after a core reset, and nothing from a misprediction or an MBIST run until its next fetch request. A thread disabled in CTRL still issues, and every prediction of it is not taken.
+
+A fetch request of thread t that transfers in cycle c clears t's queued predictions in cycle c, together with the prediction that P3 makes for t in that cycle. From cycle c+1 the block presents no prediction of t made before the request. That last P3 lookup still pushes or pops the return stack, sets its not-recently-used bit and starts its prefetch. The request issues in cycle c+1 and squashes every lookup of t in P1 to P3, including the redirect of that P3 lookup. The squash leaves the return stack unchanged.
 
 Return stack
 ------------
@@ -420,14 +422,14 @@ When the register holds a valid line and the install enable (CTRL bit 5) is set,
    * - BRANCH with funct3 000, 001, 100, 101, 110 or 111
      - conditional, offset = B-immediate / 4
 
-A JAL or branch whose byte offset has bit 1 set is not installed, nor is a JAL whose target's bits 47:42 differ from the pc's, nor an entry of a table that is disabled in CTRL. The entries are tagged with the thread in fill_in[555] and the line's address. The first four installable entries of a line, lowest slots first, are pushed into the install queue after a fixed latency of a few cycles. Each further installable entry of the line is dropped and counted in LINE_DROPS.
+A JAL or branch whose byte offset has bit 1 set is not installed, nor is a JAL whose target's bits 47:42 differ from the pc's, nor an entry of a table that is disabled in CTRL. The entries are tagged with the thread in fill_in[555] and the line's address. The first four installable entries of a line, lowest slots first, are pushed into the install queue in cycle c+4 for a line on fill_in in cycle c. Each further installable entry of the line is dropped and counted in LINE_DROPS.
 
-The install queue holds 16 entries. In one cycle a resolution's install is pushed first and then the predecoder's entries, lowest slot first, and each entry that finds the queue full is dropped and counted in QUEUE_DROPS. The queue is popped only in cycles in which P0 has nothing else to issue. An install probes its set through P0 to P2 and is dropped if a valid entry with the same tag and slot is found. Otherwise it writes its victim way. A conditional install is written through the conditional macro's write port in the cycle after P2. An unconditional or return install needs another idle P0 cycle for its write. An install to the same table and set as an install between its probe and its write waits in P0 until that write is done.
+The install queue holds 16 entries. In one cycle a resolution's install is pushed first and then the predecoder's entries, lowest slot first, and each entry that finds the queue full is dropped and counted in QUEUE_DROPS. The queue is popped only in cycles in which P0 has nothing else to issue. An install probes its set through P0 to P2 and is dropped if a valid entry with the same tag and slot is found. Otherwise it writes its victim way. A conditional install is written through the conditional macro's write port in its P3 cycle. An unconditional or return install is held in a single write buffer and written in the first idle P0 cycle after its P3 cycle. A conditional probe waits in P0 while a conditional install to the same set is in P1 to P3. An unconditional or return probe waits until the previous unconditional or return install has been dropped or written, whatever its table and set.
 
 Prefetch
 --------
 
-A call or return predicted in P3 while the prefetch enable (CTRL bit 6) is set requests the line of its target and then up to PF_DEPTH lines after it, one per cycle. A new call or return replaces the lines that the previous one has not yet requested. A line is not requested again when its thread and line equal one of the last eight requests pushed into the prefetch queue. The queue holds four requests. A request that finds it full is dropped, counted in PREFETCH_DROPS and not remembered by that filter. The head of the queue is held on pf_req_addr and pf_req_thread with pf_req_valid high until pf_req_ready accepts it. Only a core reset clears the queue and the filter. The L2 interface returns a requested line on the fill bus with pf_req_thread in fill_in[555].
+A call or return predicted in P3 while the prefetch enable (CTRL bit 6) is set requests the line of its target and then up to PF_DEPTH lines after it, one per cycle. A new call or return replaces the lines that the previous one has not yet requested. Clearing the enable stops the lines not yet requested and ignores new calls and returns, while the queued requests still go out. A line is not requested again when its thread and line equal one of the last eight requests pushed into the prefetch queue, and it still takes its cycle. The queue holds four requests. A request that finds it full is dropped, counted in PREFETCH_DROPS and not remembered by that filter. The head of the queue is held on pf_req_addr and pf_req_thread with pf_req_valid high until pf_req_ready accepts it. Only a core reset clears the queue and the filter. The L2 interface returns a requested line on the fill bus with pf_req_thread in fill_in[555].
 
 Resolutions
 -----------
@@ -460,7 +462,7 @@ Resolutions
    * - 119:113
      - reserved, zero, ignored
 
-res_ready is low during core reset, the walk and MBIST, while the rewrite buffer holds a target rewrite that is not yet written or is about to take one, and for single cycles in which the conditional write port is reserved for an install's write. It does not wait for room in the install queue, so a resolution's install that finds the queue full is dropped and counted in QUEUE_DROPS. A resolution trains the tables only when its thread's enable and its table's enable are set in CTRL.
+A resolution that transfers in cycle c is held in the port register and processed in cycle c+1. res_ready is low during core reset, MBIST and the walk, and in the cycle in which a conditional install's probe is in P2, because a counter write in the next cycle would meet that install's write on the conditional write port. It never waits for room in the install queue or in the rewrite buffer. A resolution's install that finds the queue full is dropped and counted in QUEUE_DROPS. A resolution trains the tables only when its thread's enable and its table's enable are set in CTRL.
 
 .. list-table::
    :header-rows: 1
@@ -470,7 +472,7 @@ res_ready is low during core reset, the walk and MBIST, while the rewrite buffer
      - training
    * - conditional
      - 1
-     - The next counter is written into way res_data[105:103] of the branch's set through the write port, with a 2-bit mask and without a read, in the cycle after the transfer.
+     - The next counter is written into way res_data[105:103] of the branch's set through the write port, with a 2-bit mask and without a read, in cycle c+1.
    * - conditional
      - 0
      - If taken, an install with counter 10 and offset (target - branch address) / 4, when that fits 12 bits. Nothing if not taken.
@@ -482,7 +484,7 @@ res_ready is low during core reset, the walk and MBIST, while the rewrite buffer
      - Nothing.
    * - indirect jump, indirect call
      - 1
-     - If mispredicted and taken, the whole entry of way res_data[105:103] is rewritten with the resolved target in an idle P0 cycle, without a probe. Nothing otherwise.
+     - If mispredicted and taken, the whole entry of way res_data[105:103] is rewritten with the resolved target, without a probe. The rewrite waits in a one-entry buffer for an idle P0 cycle from cycle c+2 on. Nothing otherwise.
    * - indirect jump, indirect call
      - 0
      - An install with the resolved target.
@@ -498,19 +500,19 @@ res_ready is low during core reset, the walk and MBIST, while the rewrite buffer
 
 The counter write and the rewrite are blind. They land in the named way even if another branch has replaced the entry since the prediction.
 
-A resolution with the mispredicted bit set, of any kind, restores its thread's return stack pointer to res_data[112:108] and then applies the branch's own push (a call pushes its address plus 4) or pop (a return). It also squashes the thread's lookups and queued predictions and stops the thread until its next fetch request. The resolution is registered at the port, so all this takes effect at the end of cycle c+1 for a resolution that transfers in cycle c. A prediction of the thread can still be presented in cycle c+1, and from cycle c+2 none made before the resolution is presented. A misprediction's resolution must transfer no later than the fetch request that redirects for it. A fetch request in the same cycle as its resolution is applied after the resolution.
+A resolution with the mispredicted bit set, of any kind including the reserved ones, restores its thread's return stack pointer to res_data[112:108] and then applies the branch's own push (a call pushes its address plus 4) or pop (a return). It also squashes the thread's lookups and queued predictions and stops the thread until its next fetch request. For a resolution that transfers in cycle c, all this takes effect at the end of cycle c+1. A prediction of the thread can still be presented in cycle c+1, and from cycle c+2 none made before the resolution is presented. A misprediction's resolution must transfer no later than the fetch request that redirects for it. A fetch request in the same cycle as its resolution is applied after the resolution.
 
 Invalidation walk
 -----------------
 
-The walk runs after every core reset, after every MBIST run (complete or aborted) and on a FLUSH write. It takes exactly 256 cycles and writes row r (0 to 255) to zero in every macro, the conditional macros at row r[6:0] and the return macros at row r[5:0], and it clears every not-recently-used bit. fetch_req_ready and res_ready fall before the walk starts and stay low until it ends, and P0 issues nothing but the walk meanwhile. STATUS bit 0 is high while it runs.
+The walk runs after every core reset, after every MBIST run (complete or aborted) and on a FLUSH write. It takes exactly 256 cycles. In its cycle r (0 to 255) it writes row r to zero in every macro, the conditional macros at row r[6:0] and the return macros at row r[5:0], and clears the not-recently-used bits of the same sets. No other not-recently-used bit changes during the walk. fetch_req_ready and res_ready fall first, and the walk's first cycle follows the first cycle in which both are low, so a request or resolution that transfers just before they fall is served ahead of the walk. They stay low until the walk ends, and P0 issues nothing but the walk meanwhile. STATUS bit 0 is high while it runs.
 
-When a walk starts, the install queue is emptied, and installs already probed, a pending target rewrite and a pending counter write are discarded. Entries that the predecoder pushes during the walk are kept and installed after it. Lookups in flight complete normally, and queued predictions are kept and presented. After a FLUSH walk each thread resumes from its next fetch address, including a redirect from P3 that arrived during the walk. After the walk that follows a core reset or an MBIST run both threads wait for a fetch request.
+In the walk's first cycle the install queue is emptied, together with any entries pushed in that cycle, which are not counted. Installs already probed and a target rewrite still waiting are discarded. Entries that the predecoder pushes later in the walk are kept and installed after it. Lookups in flight complete normally, and queued predictions are kept and presented. After a FLUSH walk each thread resumes from its next fetch address, including a redirect from P3 that arrived during the walk. After the walk that follows a core reset or an MBIST run both threads wait for a fetch request.
 
 Control registers
 -----------------
 
-The AXI4-Lite port runs on axi_clk, with 8-bit addresses and 32-bit data, and every response is OKAY. It takes one write and one read at a time. axi_awready and axi_wready are registered and rise together for one cycle, in the cycle after both valids are seen with no write response pending, so a write address and its data transfer together. axi_bvalid rises in the next cycle and stays high until axi_bready. axi_arready likewise rises for one cycle after axi_arvalid is seen with no read response pending, and axi_rvalid rises in the next cycle and stays high until axi_rready. wstrb selects the bytes written. Other addresses read 0 and ignore writes, and unnamed bits read 0. A write reaches the core within two clk cycles of its acceptance.
+The AXI4-Lite port runs on axi_clk, with 8-bit addresses and 32-bit data, and every response is OKAY. It takes one write and one read at a time. axi_awready and axi_wready are registered and rise together for one cycle, in the cycle after both valids are seen with no write response pending, so a write address and its data transfer together. axi_bvalid rises in the next cycle and stays high until axi_bready. axi_arready likewise rises for one cycle after axi_arvalid is seen with no read response pending, and axi_rvalid rises in the next cycle and stays high until axi_rready. wstrb selects the bytes written. All eight address bits are decoded, so other addresses, unaligned ones included, read 0 and ignore writes. Unnamed bits read 0. A write reaches the core within two clk cycles of its acceptance. The core takes CTRL through one more register in clk, so a new CTRL value acts one clk cycle after the AXI register holds it.
 
 .. list-table::
    :header-rows: 1
@@ -535,7 +537,7 @@ The AXI4-Lite port runs on axi_clk, with 8-bit addresses and 32-bit data, and ev
      - FLUSH
      - W1S, R
      - 0
-     - 0 a write of 1 starts a walk, reads 1 from that write until the walk ends and during every other walk
+     - 0 a write with wstrb[0] and wdata[0] set starts a walk, reads 1 from that write until the walk ends and during every other walk
    * - 0x0C
      - STATUS
      - RO
@@ -585,14 +587,14 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures 00
 
 The macros are numbered 0 to 7 for unconditional ways 0 to 7, 8 to 11 for conditional macros 0 to 3, and 12 and 13 for return macros 0 and 1. MBIST_CTRL is written only on Update-DR with MBIST_CTRL selected, and it is cleared whenever the TAP is in Test-Logic-Reset, whether trst_n or tms put it there.
 
-The start bit reaches clk through a two-flop synchronizer. While it is 1 and the controller is not done, the controller runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0) on all 14 macros at once, each over its own depth (256, 128 or 64 rows), with solid data. The conditional macros are read through the read port and written through the write port with a full mask. Each macro has a sticky fail bit. A run takes about 2,560 clk cycles. done then stays 1 while start is 1. When start returns to 0 the controller goes idle and clears done, and the fail bits keep their value until the next run starts. A start that falls during a run aborts it. busy, done and the fail bits reach tck through two-flop synchronizers, and the fail bits are stable once done is read as 1.
+The start bit reaches clk through a two-flop synchronizer. While it is 1 and the controller is not done, the controller runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0) on all 14 macros at once, each over its own depth (256, 128 or 64 rows), with solid data. The conditional macros are read through the read port and written through the write port with a full mask. Each macro has a sticky fail bit. A run takes about 2,560 clk cycles. done then stays 1 while start is 1. When start returns to 0 the controller goes idle and clears done, and the fail bits keep their value until the next run starts or a core reset clears them. A start that falls during a run aborts it. busy, done and the fail bits reach tck through two-flop synchronizers, and the fail bits are stable once done is read as 1.
 
-When a run starts, the core stops issuing, squashes its lookups in flight and its queued predictions, empties the install queue and drops installs already probed. A walk in progress is abandoned. fetch_req_ready and res_ready fall one cycle after the run starts and stay low until the run and the walk after it have ended. A fetch request that transfers in that one cycle is kept, and its thread resumes from it after the walk. Entries that the predecoder finds during the run are discarded and never installed.
+When a run starts, the core stops issuing, squashes its lookups in flight and its queued predictions, and drops installs already probed and a waiting target rewrite. The install queue is held empty for the whole run, so entries that the predecoder finds meanwhile are never installed. A walk in progress is abandoned. fetch_req_ready and res_ready fall one cycle after the run starts and stay low until the run and the walk after it have ended. A fetch request that transfers in that one cycle is kept, and its thread resumes from it after the walk. A resolution that transfers in that cycle repairs the return stack as usual, but its table updates are lost, since the run rewrites every entry.
 
 Resets
 ------
 
-rst_n and axi_rst_n are synchronized in their own domains, and each reset ends at the second rising edge of its clock that samples the port high. trst_n acts asynchronously. No port accepts a transfer while the logic behind it is in reset, and the first cycle after the reset ends (after the walk, for the core ports) can carry a transfer.
+rst_n and axi_rst_n are synchronized in their own domains, and each reset ends at the second rising edge of its clock that samples the port high. rst_n must be held low for at least four clk cycles. trst_n acts asynchronously. No port accepts a transfer while the logic behind it is in reset, and the first cycle after the reset ends (after the walk, for the core ports) can carry a transfer.
 
 .. list-table::
    :header-rows: 1
@@ -603,7 +605,7 @@ rst_n and axi_rst_n are synchronized in their own domains, and each reset ends a
      - afterwards
    * - rst_n (core)
      - fetch_req_ready, res_ready, pred_valid and pf_req_valid are low. fill_out still follows fill_in. STATUS bit 2 reads 1 and the drop counters read 0. The AXI registers and the TAP keep their state, and an MBIST run aborts.
-     - Queues, pointers and counters are empty or zero, and return stack entries are undefined. The walk runs, and fetch_req_ready rises when it ends, about 260 clk cycles after rst_n rises. Both threads wait for a fetch request. If MBIST_CTRL still holds start, the run begins again after the reset and the walk follows it. A FLUSH written before or during the reset is served by the walk after the reset, and FLUSH reads 1 while that walk runs.
+     - Queues, pointers and counters are empty or zero, and return stack entries are undefined. The walk runs, and fetch_req_ready rises when it ends, about 260 clk cycles after rst_n rises. Both threads wait for a fetch request. If MBIST_CTRL still holds start, the run begins again after the reset and the walk follows it. The walk after the reset also serves a FLUSH written before or during the reset, and FLUSH reads 1 while it runs.
    * - axi_rst_n (AXI)
      - axi_awready, axi_wready, axi_arready, axi_bvalid and axi_rvalid are low. A transaction in progress is lost.
      - The AXI registers hold their reset values, and the core uses CTRL 0x7F and PF_DEPTH 2 from then on. The core keeps running. No walk starts, and the drop counters keep their counts.
@@ -636,17 +638,19 @@ Requests that meet
    * - A counter write and a lookup of the same conditional row in one cycle
      - The lookup reads the old counter. A lookup issued in a later cycle reads the new one.
    * - A counter write and a conditional install's write
-     - They never share a cycle, because res_ready is low for the cycle in which they would meet. The install writes first.
+     - They never share a cycle (section Resolutions).
    * - Two installs to one set
      - The second waits in P0 until the first is written, then probes. It is dropped if it is the same branch and otherwise takes another victim, so both are kept in distinct ways.
    * - A target rewrite and an install that chose the same way
      - The entry written later stands.
+   * - A second target rewrite while the first still waits
+     - The second replaces the first, which is lost and not counted.
    * - A resolution's install and predecoded entries in one cycle
      - The resolution's entry is pushed first, then the predecoded entries by slot.
    * - A flush and queued installs
-     - The queue is emptied and probed installs are discarded when the walk starts. Entries pushed during the walk are installed after it.
+     - As given in section Invalidation walk.
    * - A FLUSH write during a walk
-     - Accepted with no further effect. A write in the last four cycles of a walk may also start a second walk, and either outcome is correct. FLUSH reads 1 until the last walk ends.
+     - Accepted, and acknowledged at once if it reaches the core during the walk, with no second walk. A write in the last four cycles of a walk may reach the core after it and start a second walk, and either outcome is correct. FLUSH reads 1 until the last walk ends.
    * - A CTRL, PF_DEPTH or counter write during a walk
      - Takes effect as at any other time.
    * - A FLUSH write during an MBIST run or a core reset

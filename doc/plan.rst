@@ -61,7 +61,7 @@ A taken prediction indexes every macro again three cycles after its own lookup, 
 Learning
 ~~~~~~~~
 
-The fill bus runs through the block from the L2 interface on the north edge to the instruction cache on the south edge. The block holds the bus owner's pipeline register (576 flops, no reset), which the predecoder reads one line per cycle. It finds direct jumps and calls, conditional branches and returns, and pushes up to four new entries per line into a 16-entry install queue. Installs use only cycles in which P0 has no lookup, so they never cost a lookup. Each install probes its set through P0 to P2 and is dropped if the branch is already there. Otherwise it writes the victim way, through the write port of a conditional macro or in a further idle cycle on a single-port macro.
+The fill bus runs through the block from the L2 interface on the north edge to the instruction cache on the south edge. The block holds the bus owner's pipeline register (576 flops, no reset), which the predecoder reads one line per cycle. It finds direct jumps and calls, conditional branches and returns, and pushes up to four new entries per line into a 16-entry install queue. Installs use only cycles in which P0 has no lookup, so they never cost a lookup. Each install probes its set through P0 to P2, reading only its own table's macros, and is dropped if the branch is already there. Otherwise it writes the victim way, through the write port of a conditional macro or in a further idle cycle on a single-port macro.
 
 A resolved conditional that hit has its counter written through the conditional macro's write port with a bit mask, without a read. An indirect branch that hit with another target has the named way's target rewritten in an idle cycle. A taken branch that missed is queued for install. A mispredicted resolution restores the thread's return stack pointer, squashes the thread and stops it until its next fetch request.
 
@@ -517,7 +517,7 @@ One step of RAS_DEPTH moves the count by about 150 instances (96 flops for the t
 Verification
 ------------
 
-The testbench is self-checking against the reference model and is written from this specification and the interface specification. Its workload run prints the throughput figures below, each against its goal.
+The testbench is self-checking against the reference model and is written from this specification and the interface specification. It drives every input away from the rising edge of clk. Its workload run prints the throughput figures below, each against its goal.
 
 .. list-table::
    :header-rows: 1
