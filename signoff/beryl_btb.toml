@@ -104,8 +104,8 @@ reason = "no writable register bit lies above bit 6, and a write to a drop count
 
 [[allow]]
 what = "constant_output"
-names = ["pred_target[0]", "pred_target[1]", "axi_bresp", "axi_rresp", "axi_rdata[16]", "axi_rdata[17]", "axi_rdata[18]", "axi_rdata[19]", "axi_rdata[20]", "axi_rdata[21]", "axi_rdata[22]", "axi_rdata[23]", "axi_rdata[24]", "axi_rdata[25]", "axi_rdata[26]", "axi_rdata[27]", "axi_rdata[28]", "axi_rdata[29]", "axi_rdata[30]", "axi_rdata[31]"]
-reason = "targets are instruction aligned, every response is OKAY, and no register has a bit above bit 15"
+names = ["pred_meta[21]", "pred_meta[23]", "pred_meta[25]", "pred_meta[27]", "pred_meta[29]", "pred_meta[31]", "pred_meta[33]", "pred_meta[35]", "pred_target[0]", "pred_target[1]", "axi_bresp", "axi_rresp", "axi_rdata[16]", "axi_rdata[17]", "axi_rdata[18]", "axi_rdata[19]", "axi_rdata[20]", "axi_rdata[21]", "axi_rdata[22]", "axi_rdata[23]", "axi_rdata[24]", "axi_rdata[25]", "axi_rdata[26]", "axi_rdata[27]", "axi_rdata[28]", "axi_rdata[29]", "axi_rdata[30]", "axi_rdata[31]"]
+reason = "a conditional passed over predicts not taken, so bit 1 of its counter in pred_meta is 0; targets are instruction aligned, every response is OKAY, and no register has a bit above bit 15"
 
 [[allow]]
 what = "latch"

@@ -1,0 +1,63 @@
+export DESIGN_NAME = beryl_btb
+export PLATFORM = asap7
+
+# sources and constraints
+export VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE ?= constraints/func.sdc
+export FLOW_SDC = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+
+# macros
+export MACRO_MASTERS = fakeram_256x64 fakeregfile_128x64 fakeram7_64x28
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# synthesis
+# LVT gives the flops and the clock buffers. RVT is loaded for the ICGx1_ASAP7_75t_R clock gates only and
+# SLVT for the Vt plan; both are kept out of mapping and repair by the dont-use list that flow.mk passes.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_SCRIPT = flow/synth.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+export CLOCK_GATE_MIN_FLOPS = 8
+
+# floorplan
+# The core is sized from the first full synthesis for 53%: 8,450 um2 of cells once the flops are scan
+# flops, and 6,917 um2 of macros, over 208.494 x 139.05 um. The pins sit in the 2.16 um margin.
+export DIE_AREA = 0 0 212.814 143.37
+export CORE_AREA = 2.16 2.16 210.654 141.21
+export MACRO_CHANNEL_UM = 12
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export FOOTPRINT_TCL = flow/pins.tcl
+export POST_FLOORPLAN_TCL = flow/floorplan_post.tcl
+export MACRO_PLACEMENT_TCL = flow/macro_place.tcl
+export POST_MACRO_PLACE_TCL = flow/macro_check.tcl
+export POST_TAPCELL_TCL = flow/fill_register.tcl
+export PDN_TCL = flow/pdn.tcl
+export POST_PDN_TCL = flow/supply_check.tcl
+export LAYER_PARASITICS_FILE = flow/layer_rc.tcl
+export SCAN_CHAINS = 16
+export VT_FAST_CONES = u_issue u_select u_target u_predecode
+export VT_FAST_FLOPS = u_issue u_select u_target
+export VT_FAST_LIMIT = 0.25
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = flow/global_place_post.tcl
+export PRE_RESIZE_TCL = flow/resize_pre.tcl
+export POST_RESIZE_TCL = flow/place_post.tcl
+export PRE_DETAIL_PLACE_TCL = flow/detail_place_pre.tcl
+export POST_DETAIL_PLACE_TCL = flow/place_check.tcl
+export TNS_END_PERCENT = 100
+export PLACE_REPAIR_ITERATIONS = 200
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PRE_FINAL_REPORT_TCL = flow/layer_rc.tcl

@@ -1,0 +1,42 @@
+FLOW_CONFIG = flow/config.mk
+FLOW_WORK = build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/beryl_btb/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/beryl_btb/base
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command line. RVT and SLVT stay out of
+# mapping and repair: the Vt plan places SLVT, and RVT serves only the clock gates.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R *_ASAP7_75t_SL
+
+# Variables given to the top make stay out of the flow's own make, which would take them for its own.
+ORFS = env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_CONFIG) \
+	WORK_HOME=$(FLOW_WORK) NUM_CORES=8 DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
+
+.PHONY: synth floorplan place flow-clean check-layout-test
+
+synth:
+	$(ORFS) synth
+	python3 scripts/flow_summary.py synth $(FLOW_REPORTS)/synth_stat.txt
+
+FLOW_PLAN = $(FLOW_WORK)/objects/asap7/beryl_btb/base/floorplan/plan.json
+
+floorplan: synth
+	$(ORFS) floorplan
+	openroad -python -exit scripts/ir_estimate.py --odb $(FLOW_RESULTS)/2_floorplan.odb --plan $(FLOW_PLAN) \
+		--report $(FLOW_REPORTS)/2_ir_estimate.txt --sources $(FLOW_RESULTS)/power_sources.toml
+
+place: floorplan
+	$(ORFS) place
+	openroad -python -exit scripts/check_layout.py --odb $(FLOW_RESULTS)/3_place.odb --config $(FLOW_CONFIG)
+
+flow-clean:
+	rm -rf $(FLOW_WORK)
+
+# The layout check must fail on a broken copy of the placed database and on a configuration that routes
+# signals above M7.
+check-layout-test: place
+	openroad -python -exit tests/cases/check_layout_bad.py --odb $(FLOW_RESULTS)/3_place.odb \
+		--out $(FLOW_WORK)/check_layout_bad.odb
+	! openroad -python -exit scripts/check_layout.py --odb $(FLOW_WORK)/check_layout_bad.odb --config $(FLOW_CONFIG)
+	! openroad -python -exit scripts/check_layout.py --odb $(FLOW_RESULTS)/3_place.odb \
+		--config tests/cases/check_layout_bad_config.mk

@@ -1,0 +1,2 @@
+source flow/fill_buffers.tcl
+source flow/scan_stitch.tcl

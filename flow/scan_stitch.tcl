@@ -1,0 +1,150 @@
+source flow/scan_procs.tcl
+set db [ord::get_db]
+set block [ord::get_db_block]
+set chains $::env(SCAN_CHAINS)
+set bin [expr { 10 * [$block getDbUnitsPerMicron] }]
+
+# first stage of a synchronizer: its data comes from a port or from a flop of another clock
+proc first_stage { inst domain } {
+  set net [[$inst findITerm D] getNet]
+  if { $net == "NULL" } {
+    return 0
+  }
+  lassign [driver_of $net] kind driver
+  if { $kind == "port" } {
+    return 1
+  }
+  if { $kind == "cell" } {
+    set source [$driver getInst]
+    if { [$source findITerm CLK] != "NULL" && [regexp {^(S?DFF|SDF|DLL|DHL)} [[$source getMaster] getName]] } {
+      return [expr { [clock_root [$source findITerm CLK]] != $domain }]
+    }
+  }
+  return 0
+}
+
+# the pin that feeds an output port: the input of the port buffer chain, or the port itself
+proc port_feed { bterm } {
+  set feed $bterm
+  set net [$bterm getNet]
+  for { set depth 0 } { $depth < 8 } { incr depth } {
+    lassign [driver_of $net] kind driver
+    if { $kind != "cell" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]] } {
+      break
+    }
+    set feed [[$driver getInst] findITerm A]
+    set net [$feed getNet]
+  }
+  return $feed
+}
+
+# scan flops in serpentine order, 10 um bands from south to north, the axi_clk flops last
+set flops {clk {} axi_clk {}}
+foreach inst [$block getInsts] {
+  if { ![string match SDFH* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set domain [clock_root [$inst findITerm CLK]]
+  if { ![dict exists $flops $domain] } {
+    utl::error FLW 171 "scan flop [$inst getName] is clocked by '$domain'"
+  }
+  lassign [$inst getLocation] x y
+  set band [expr { $y / $bin }]
+  set key [expr { $band % 2 == 0 ? $x : -$x }]
+  dict lappend flops $domain [list $band $key $inst $domain]
+}
+set order {}
+foreach domain {clk axi_clk} {
+  lappend order {*}[lsort -integer -index 0 [lsort -integer -index 1 [dict get $flops $domain]]]
+}
+set total [llength $order]
+if { $total < $chains } {
+  utl::error FLW 172 "$total scan flops for $chains chains"
+}
+
+# chains of equal length
+# A chain never ends on the first stage of a synchronizer, so that the unload does not sample a value
+# that crosses clocks; such a flop trades places with the one before it.
+set definitions {}
+set latches 0
+set start 0
+for { set chain 0 } { $chain < $chains } { incr chain } {
+  set length [expr { $total / $chains + ($chain < $total % $chains ? 1 : 0) }]
+  set members [lrange $order $start [expr { $start + $length - 1 }]]
+  incr start $length
+  set last [expr { [llength $members] - 1 }]
+  while { $last > 0 && [first_stage [lindex $members $last 2] [lindex $members $last 3]] } {
+    set members [lreplace $members $last-1 $last [lindex $members $last] [lindex $members $last-1]]
+  }
+
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  if { $scan_in == "NULL" || $scan_out == "NULL" } {
+    utl::error FLW 173 "no scan ports for chain $chain"
+  }
+  set previous [$scan_in getNet]
+  set previous_domain [lindex $members 0 3]
+  set names {}
+  foreach member $members {
+    lassign $member - - inst domain
+    if { $domain != $previous_domain } {
+      # lockup latch, open while the launching clock is low
+      set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_L] "scan_lockup_$latches"]
+      $latch setLocation {*}[$inst getLocation]
+      $latch setPlacementStatus PLACED
+      [$latch findITerm D] connect $previous
+      [$latch findITerm CLK] connect [[$block findBTerm $previous_domain] getNet]
+      set previous [odb::dbNet_create $block "scan_lockup_${latches}_q"]
+      incr latches
+      [$latch findITerm Q] connect $previous
+      lappend names "lockup [$latch getName]"
+      set previous_domain $domain
+    }
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    lappend names [$inst getName]
+  }
+
+  # unload through the port buffer, whose tie-off input is replaced
+  set feed [port_feed $scan_out]
+  $feed disconnect
+  $feed connect $previous
+  lappend definitions [list $chain [llength $members] $names]
+}
+
+# tie cells left without a load
+foreach inst [$block getInsts] {
+  if { [string match TIE* [[$inst getMaster] getName]] } {
+    set net [[lindex [$inst getITerms] end] getNet]
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set net [$iterm getNet]
+      }
+    }
+    if { $net == "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0) } {
+      if { $net != "NULL" } {
+        odb::dbNet_destroy $net
+      }
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
+# chain definitions for the scan tests; every scan flop drives the next one from QN, so each inverts
+set lengths {}
+set file [open $::env(RESULTS_DIR)/scan_chains.txt w]
+foreach definition $definitions {
+  lassign $definition chain length names
+  lappend lengths $length
+  puts $file "chain $chain scan_in\[$chain\] scan_out\[$chain\] $length"
+  foreach name $names {
+    puts $file "  $name"
+  }
+}
+close $file
+puts "Scan stitch: $chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
+if { [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1 } {
+  utl::error FLW 174 "scan chain lengths differ by more than one flop"
+}

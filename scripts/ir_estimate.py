@@ -1,0 +1,320 @@
+"""Static IR estimate of the supply grid of a beryl_btb database, run with openroad -python."""
+
+import argparse
+import bisect
+import collections
+import json
+import sys
+
+import numpy as np
+import odb
+
+# ohms per square and per cut, as sign-off takes them (the platform's setRC values; M8 and M9 as M7)
+SHEET = {"M1": 1.268, "M2": 0.832, "M3": 0.654, "M4": 0.487, "M5": 0.463, "M6": 0.380, "M7": 0.401,
+         "M8": 0.401, "M9": 0.401}
+CUT = {"M1": 17.2, "M2": 17.2, "M3": 17.2, "M4": 11.8, "M5": 11.8, "M6": 8.2, "M7": 8.2, "M8": 6.3}
+STRAP_LAYERS = ("M2", "M5", "M6", "M7", "M8", "M9")
+
+# M1 and M2 rails lie on top of each other, joined by via arrays along their whole length, so they are
+# taken as one rail of both layers' conductance.
+RAIL_SHEET = 1.0 / (1.0 / SHEET["M1"] + 1.0 / SHEET["M2"])
+
+SUPPLY_V = 0.63
+MACRO_MW = {"fakeram_256x64": 3.0, "fakeregfile_128x64": 2.0, "fakeram7_64x28": 0.8}
+FEED_STEP_UM = 2.0
+
+
+class Mesh:
+    def __init__(self):
+        self.index = {}
+        self.edges = []
+        self.current = collections.defaultdict(float)
+        self.fixed = {}
+
+    def node(self, key):
+        if key not in self.index:
+            self.index[key] = len(self.index)
+        return self.index[key]
+
+    def resistor(self, a, b, ohms):
+        if a != b:
+            self.edges.append((a, b, 1.0 / max(ohms, 1e-6)))
+
+    def solve(self):
+        count = len(self.index)
+        edges = np.array(self.edges)
+        a = edges[:, 0].astype(np.int64)
+        b = edges[:, 1].astype(np.int64)
+        g = edges[:, 2]
+        fixed = np.zeros(count, dtype=bool)
+        voltage = np.zeros(count)
+        for node, value in self.fixed.items():
+            fixed[node] = True
+            voltage[node] = value
+        load = np.zeros(count)
+        for node, amps in self.current.items():
+            load[node] -= amps
+
+        diagonal = np.bincount(a, g, count) + np.bincount(b, g, count)
+        free = ~fixed
+
+        def apply(x):
+            return diagonal * x - np.bincount(a, g * x[b], count) - np.bincount(b, g * x[a], count)
+
+        rhs = load - apply(np.where(fixed, voltage, 0.0))
+        rhs[fixed] = 0.0
+        x = np.where(fixed, 0.0, voltage)
+        inverse = np.where(free, 1.0 / np.maximum(diagonal, 1e-12), 0.0)
+        residual = rhs - np.where(free, apply(x), 0.0)
+        step = inverse * residual
+        product = residual @ step
+        limit = 1e-12 * max(np.abs(rhs).sum(), 1e-12)
+        for _ in range(200000):
+            mapped = np.where(free, apply(step), 0.0)
+            alpha = product / (step @ mapped)
+            x += alpha * step
+            residual -= alpha * mapped
+            if np.abs(residual).sum() < limit:
+                break
+            scaled = inverse * residual
+            new_product = residual @ scaled
+            step = scaled + (new_product / product) * step
+            product = new_product
+        else:
+            sys.exit("ir_estimate: the mesh solution did not converge")
+        return np.where(fixed, voltage, x)
+
+
+def read_net(block, net_name):
+    net = block.findNet(net_name)
+    if net is None:
+        sys.exit(f"ir_estimate: no net {net_name}")
+    straps = collections.defaultdict(list)
+    vias = []
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            if box.isVia():
+                via = box.getBlockVia()
+                if via is not None:
+                    params = via.getViaParams()
+                    cuts = params.getNumCutRows() * params.getNumCutCols()
+                    bottom = via.getBottomLayer().getName()
+                    top = via.getTopLayer().getName()
+                else:
+                    via = box.getTechVia()
+                    cuts = 1
+                    bottom = via.getBottomLayer().getName()
+                    top = via.getTopLayer().getName()
+                x = (box.xMin() + box.xMax()) // 2
+                y = (box.yMin() + box.yMax()) // 2
+                vias.append((bottom, top, x, y, max(cuts, 1)))
+            else:
+                layer = box.getTechLayer().getName()
+                if layer in STRAP_LAYERS:
+                    straps[layer].append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    return straps, vias
+
+
+class Straps:
+    """Straps of one layer, found by the point they cover."""
+
+    def __init__(self, boxes):
+        self.boxes = boxes
+        self.horizontal = [x1 - x0 >= y1 - y0 for x0, y0, x1, y1 in boxes]
+        self.points = collections.defaultdict(set)
+        self.index = {}
+        for horizontal in (True, False):
+            members = [i for i in range(len(boxes)) if self.horizontal[i] == horizontal]
+            members.sort(key=lambda i: self.low(i))
+            widest = max((self.width(i) for i in members), default=0)
+            self.index[horizontal] = (members, [self.low(i) for i in members], widest)
+
+    def low(self, i):
+        x0, y0, x1, y1 = self.boxes[i]
+        return y0 if self.horizontal[i] else x0
+
+    def width(self, i):
+        x0, y0, x1, y1 = self.boxes[i]
+        return min(x1 - x0, y1 - y0)
+
+    def centre(self, i):
+        x0, y0, x1, y1 = self.boxes[i]
+        return (y0 + y1) // 2 if self.horizontal[i] else (x0 + x1) // 2
+
+    def covering(self, x, y):
+        found = []
+        for horizontal, across in ((True, y), (False, x)):
+            members, lows, widest = self.index[horizontal]
+            start = bisect.bisect_left(lows, across - widest)
+            stop = bisect.bisect_right(lows, across)
+            for position in range(start, stop):
+                i = members[position]
+                x0, y0, x1, y1 = self.boxes[i]
+                if x0 <= x <= x1 and y0 <= y <= y1:
+                    found.append(i)
+        return found
+
+
+def build(block, net_name, plan, cell_watts, macro_scale, scale):
+    dbu = block.getDbUnitsPerMicron()
+    mesh = Mesh()
+    # VDD carries the load current out of the grid, VSS into it
+    sign = 1.0 if net_name == "VDD" else -1.0
+    boxes, vias = read_net(block, net_name)
+    layers = {layer: Straps(boxes.get(layer, [])) for layer in STRAP_LAYERS}
+
+    def attach(layer, x, y):
+        """Node of a point on a layer, pinned to the centreline of every strap that covers it."""
+        straps = layers.get(layer)
+        keys = []
+        if straps is not None:
+            for i in straps.covering(x, y):
+                along = x if straps.horizontal[i] else y
+                straps.points[i].add(along)
+                keys.append((layer, i, along))
+        if not keys:
+            return [mesh.node((layer, "junction", x, y))]
+        return [mesh.node(key) for key in keys]
+
+    # vias
+    macro_nodes = collections.defaultdict(list)
+    macros = [inst for inst in block.getInsts() if inst.getMaster().getName() in MACRO_MW]
+    for bottom, top, x, y, cuts in vias:
+        if bottom == "M1":
+            continue
+        lower = attach(bottom, x, y)
+        upper = attach(top, x, y)
+        for low in lower:
+            for high in upper:
+                mesh.resistor(low, high, CUT[bottom] / cuts)
+        if bottom == "M4":
+            for inst in macros:
+                box = inst.getBBox()
+                if box.xMin() <= x <= box.xMax() and box.yMin() <= y <= box.yMax():
+                    macro_nodes[inst.getName()].extend(lower)
+
+    # bumps
+    feeds = []
+    step = int(FEED_STEP_UM * dbu)
+    for bump in plan["bumps"]:
+        if bump["net"] != net_name:
+            continue
+        half = bump["pad"] * dbu / 2
+        cx = bump["x"] * dbu
+        cy = bump["y"] * dbu
+        straps = layers["M9"]
+        for i, (x0, y0, x1, y1) in enumerate(straps.boxes):
+            centre = straps.centre(i)
+            if straps.horizontal[i] or not cx - half <= centre <= cx + half:
+                continue
+            along = int(max(cy - half, y0))
+            while along <= min(cy + half, y1):
+                straps.points[i].add(along)
+                node = mesh.node(("M9", i, along))
+                mesh.fixed[node] = SUPPLY_V if net_name == "VDD" else 0.0
+                feeds.append(["M9", round(centre / dbu, 3), round(along / dbu, 3)])
+                along += step
+    if not feeds:
+        sys.exit(f"ir_estimate: no bump of {net_name} lands on an M9 strap")
+
+    # straps
+    rail_length = 0
+    for layer, straps in layers.items():
+        sheet = RAIL_SHEET if layer == "M2" else SHEET[layer]
+        for i, points in straps.points.items():
+            ordered = sorted(points)
+            width = straps.width(i)
+            for first, second in zip(ordered, ordered[1:]):
+                mesh.resistor(mesh.node((layer, i, first)), mesh.node((layer, i, second)),
+                              sheet * (second - first) / width)
+            if layer == "M2":
+                rail_length += ordered[-1] - ordered[0] if ordered else 0
+
+    # loads: cells along the rails by length, macros over their vias
+    cell_amps = scale * cell_watts / SUPPLY_V
+    rails = layers["M2"]
+    for i, points in rails.points.items():
+        ordered = sorted(points)
+        for position, along in enumerate(ordered):
+            left = ordered[max(position - 1, 0)]
+            right = ordered[min(position + 1, len(ordered) - 1)]
+            share = (right - left) / 2.0 / rail_length
+            mesh.current[mesh.node(("M2", i, along))] += sign * cell_amps * share
+    macro_amps = 0.0
+    for inst in macros:
+        amps = macro_scale * MACRO_MW[inst.getMaster().getName()] * 1e-3 / SUPPLY_V
+        nodes = macro_nodes.get(inst.getName())
+        if not nodes:
+            sys.exit(f"ir_estimate: macro {inst.getName()} has no via on {net_name}")
+        for node in nodes:
+            mesh.current[node] += sign * amps / len(nodes)
+        macro_amps += amps
+
+    voltage = mesh.solve()
+    drop = SUPPLY_V - voltage if net_name == "VDD" else voltage
+    worst = int(np.argmax(drop))
+    worst_key = next(key for key, node in mesh.index.items() if node == worst)
+    if worst_key[1] == "junction":
+        worst_at = (worst_key[0], worst_key[2] / dbu, worst_key[3] / dbu)
+    else:
+        layer, i, along = worst_key
+        straps = layers[layer]
+        centre = straps.centre(i)
+        x, y = (along, centre) if straps.horizontal[i] else (centre, along)
+        worst_at = (layer, x / dbu, y / dbu)
+    macro_drop = max(float(drop[node]) for nodes in macro_nodes.values() for node in nodes)
+    return {"net": net_name, "cell_amps": cell_amps, "macro_amps": macro_amps,
+            "worst_mv": 1e3 * float(drop.max()), "worst_pct": 100.0 * float(drop.max()) / SUPPLY_V,
+            "worst_at": "%s (%.1f, %.1f)" % worst_at, "macro_worst_mv": 1e3 * macro_drop,
+            "nodes": len(mesh.index), "resistors": len(mesh.edges), "feeds": feeds}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--odb", required=True)
+    parser.add_argument("--plan", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--sources", help="TOML fragment with the bump feed points for sign-off")
+    parser.add_argument("--cell-mw", type=float, default=80.0)
+    parser.add_argument("--scale", type=float, default=1.25)
+    parser.add_argument("--limit-pct", type=float, default=3.0)
+    args = parser.parse_args()
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, args.odb)
+    block = db.getChip().getBlock()
+    with open(args.plan) as handle:
+        plan = json.load(handle)
+
+    results = [build(block, net, plan, args.cell_mw * 1e-3, args.scale, args.scale) for net in ("VDD", "VSS")]
+
+    lines = [f"Static IR estimate of {args.odb}",
+             f"cells {args.scale} x {args.cell_mw} mW spread along the rails, macros {args.scale} x "
+             f"their powers, supply {SUPPLY_V} V, {len(plan['bumps'])} bumps on a 50 um grid",
+             "", "| net | cell mA | macro mA | feed points | worst drop mV | worst % | worst at | at macro pins mV |",
+             "|---|---|---|---|---|---|---|---|"]
+    for result in results:
+        lines.append(f"| {result['net']} | {1e3 * result['cell_amps']:.1f} | {1e3 * result['macro_amps']:.1f} | "
+                     f"{len(result['feeds'])} | {result['worst_mv']:.2f} | {result['worst_pct']:.2f} | "
+                     f"{result['worst_at']} | {result['macro_worst_mv']:.2f} |")
+    worst = max(result["worst_pct"] for result in results)
+    verdict = "within" if worst <= args.limit_pct else "over"
+    lines += ["", f"worst {worst:.2f}% of the supply, {verdict} the {args.limit_pct}% limit"]
+    text = "\n".join(lines) + "\n"
+    print(text)
+    with open(args.report, "w") as handle:
+        handle.write(text)
+
+    if args.sources:
+        with open(args.sources, "w") as handle:
+            handle.write("[power]\n")
+            for result in results:
+                points = ", ".join(json.dumps(point) for point in result["feeds"])
+                handle.write(f"sources.{result['net']} = [{points}]\n")
+
+    if worst > args.limit_pct:
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
