@@ -1467,7 +1467,7 @@ def main():
     parser.add_argument("--cycles", type=int, default=20000, help="stimulus length in clk cycles")
     parser.add_argument("--build", type=Path, default=Path("/var/cache/beryl/model/obj"))
     parser.add_argument("--work", type=Path, default=None, help="folder for stimulus and log files")
-    parser.add_argument("--ras-depth", type=int, default=16)
+    parser.add_argument("--ras-depth", type=int, default=12)
     parser.add_argument("--inject-model-bug", choices=MODEL_BUGS, default=None)
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--verbose", action="store_true")
