@@ -3,6 +3,7 @@ SIGNOFF_CORES = 8
 MODEL_SEEDS = 1 2 3
 
 include flow/flow.mk
+include flow/checks.mk
 
 .PHONY: model sim mutants early ci
 

@@ -442,7 +442,7 @@ Resolutions
    * - 47:0
      - branch address
    * - 95:48
-     - resolved target (don't care for a not-taken conditional)
+     - resolved target (don't care for a not-taken conditional); bits 49:48 (target bits 1:0) are ignored, because every target is instruction aligned
    * - 96
      - thread
    * - 99:97

@@ -1,0 +1,70 @@
+"""Breaks a copy of a placed beryl_btb database for the scan checks, run with openroad -python. The fault
+'stuck' ties the scan input of the middle flop of chain 5 low. The fault 'lengths' moves two flops from the
+middle of chain 7 to the end of chain 8, so the chains differ by four flops and still shift."""
+
+import argparse
+import os
+import re
+import sys
+
+import odb
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
+import chain_def  # noqa: E402  chains traced from the scan ports
+
+
+def chain_flops(block, chain):
+    elements, _ = chain_def.trace_chain(block, chain)
+    return [inst for kind, inst in elements if kind == "flop"]
+
+
+def reconnect(iterm, net):
+    iterm.disconnect()
+    iterm.connect(net)
+
+
+def port_feed(block, chain):
+    """The input pin that takes the last flop's output toward scan_out."""
+    net = block.findBTerm(f"scan_out[{chain}]").getNet()
+    feed = None
+    while True:
+        driver = chain_def.driver_of(net)
+        if driver is None or not re.match(r"(BUF|HB)", driver.getInst().getMaster().getName()):
+            return feed
+        feed = driver.getInst().findITerm("A")
+        net = feed.getNet()
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--odb", required=True)
+parser.add_argument("--out", required=True)
+parser.add_argument("--fault", required=True, choices=["stuck", "lengths"])
+args = parser.parse_args()
+
+db = odb.dbDatabase.create()
+odb.read_db(db, args.odb)
+block = db.getChip().getBlock()
+
+if args.fault == "stuck":
+    flops = chain_flops(block, 5)
+    victim = flops[len(flops) // 2]
+    tie = next(inst for inst in block.getInsts() if inst.getMaster().getName().startswith("TIELO"))
+    low = next(iterm for iterm in tie.getITerms() if iterm.isOutputSignal()).getNet()
+    reconnect(victim.findITerm("SI"), low)
+    print(f"scan fault: SI of {chain_def.netlist_name(victim)} in chain 5 tied low")
+else:
+    seven = chain_flops(block, 7)
+    eight = chain_flops(block, 8)
+    middle = len(seven) // 2
+    first, second, after = seven[middle], seven[middle + 1], seven[middle + 2]
+    reconnect(after.findITerm("SI"), first.findITerm("SI").getNet())
+    feed = port_feed(block, 8)
+    if feed is None:
+        print("scan fault: FAIL scan_out[8] is not driven through a buffer")
+        sys.exit(1)
+    reconnect(first.findITerm("SI"), feed.getNet())
+    reconnect(feed, second.findITerm("QN").getNet())
+    print(f"scan fault: {chain_def.netlist_name(first)} and {chain_def.netlist_name(second)} moved from "
+          f"chain 7 to the end of chain 8")
+
+odb.write_db(db, args.out)
