@@ -1,0 +1,51 @@
+Runs
+====
+
+Every run of the flow that decided something, newest last. Timing is the worst setup slack at SS with 5%
+derates and 35 ps of setup uncertainty, as the flow's own report after placement gives it (estimated
+parasitics, ideal clocks). Area is the standard-cell area without taps, in um2. A dash means the stage was
+not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cell area
+     - record
+   * - place-1
+     - 7f69a21 (flow files before 1e9b091)
+     - detailed placement
+     - -7.6
+     - -10.9
+     - not timed
+     - 17.5 (577 tiles, 0.62%)
+     - not routed
+     - about 8,200
+     - place-1.rst
+   * - place-2
+     - 692666d
+     - detailed placement
+     - -8.0
+     - -13.6
+     - not timed
+     - 27.5 (756 tiles, 0.81%)
+     - not routed
+     - 8,188
+     - place-2.rst
+   * - place-3
+     - a45ceae
+     - detailed placement
+     - -0.2
+     - -0.2
+     - not timed
+     - 27.1 (676 tiles, 0.72%)
+     - not routed
+     - 7,965
+     - place-3.rst
