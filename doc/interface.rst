@@ -505,7 +505,7 @@ A resolution with the mispredicted bit set, of any kind including the reserved o
 Invalidation walk
 -----------------
 
-The walk runs after every core reset, after every MBIST run (complete or aborted) and on a FLUSH write. It takes exactly 256 cycles. In its cycle r (0 to 255) it writes row r to zero in every macro, the conditional macros at row r[6:0] and the return macros at row r[5:0], and clears the not-recently-used bits of the same sets. No other not-recently-used bit changes during the walk. fetch_req_ready and res_ready fall first, and the walk's first cycle follows the first cycle in which both are low, so a request or resolution that transfers just before they fall is served ahead of the walk. They stay low until the walk ends, and P0 issues nothing but the walk meanwhile. STATUS bit 0 is high while it runs.
+The walk runs after every core reset, after every MBIST run (complete or aborted) and on a FLUSH write. It takes exactly 256 cycles. In its cycle r (0 to 255) it writes row r to zero in every macro, the conditional macros at row r[6:0] and the return macros at row r[5:0], and clears the not-recently-used bits of the same sets. No other not-recently-used bit changes during the walk. fetch_req_ready and res_ready fall first, and the walk's first cycle follows the first cycle in which both are low, so a request or resolution that transfers just before they fall is served ahead of the walk. They stay low until the walk ends, and P0 issues nothing but the walk meanwhile. STATUS bit 0 is high while it runs. After an MBIST run the walk starts in the cycle after mbist_active falls, so in that one cycle STATUS shows neither bit 0 nor bit 1 while the readies are still low, and P0 issues nothing.
 
 In the walk's first cycle the install queue is emptied, together with any entries pushed in that cycle, which are not counted. Installs already probed and a target rewrite still waiting are discarded. Entries that the predecoder pushes later in the walk are kept and installed after it. Lookups in flight complete normally, and queued predictions are kept and presented. After a FLUSH walk each thread resumes from its next fetch address, including a redirect from P3 that arrived during the walk. After the walk that follows a core reset or an MBIST run both threads wait for a fetch request.
 
