@@ -18,7 +18,7 @@ olive, AXI, TAP and MBIST pink.
 
 ## Targets and results
 
-Figures of the trial netlist. Bench figures come from the test command at commit COMMIT_BENCH; layout
+Figures of the trial netlist. Bench figures come from the test command at commit 2c66615; layout
 figures from run place-3 (commit a45ceae, records in runs/). Placement figures use estimated parasitics
 and ideal clocks, and the IR figure is the project's own estimate on the floorplan, so none of them is
 signed off.
