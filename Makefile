@@ -15,9 +15,9 @@ model:
 sim:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,goals -j $(SIGNOFF_CORES) --out build/signoff/bench
 
-# the test command: bench, goals, mutants and the planted macro fault
+# the test command: bench, goals, coverage, mutants and the planted macro fault
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,goals,mutants,faults -j $(SIGNOFF_CORES) --out build/signoff/test
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,goals,coverage,mutants,faults -j $(SIGNOFF_CORES) --out build/signoff/test
 
 # constraints and taps on the placed database
 early: place

@@ -40,7 +40,7 @@ signed off.
 | constraints by mode | budgets, derates and exceptions of the specification | early sign-off passes sdc, constrained and exceptions in all four modes | early run on place-2 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30 caught, and the control-logic draw passes | test command |
 | MBIST on the routed netlist | every macro passes | passes on the RTL (bench mbist); no routed netlist yet | bench mbist |
-| coverage | 90% of lines and branches from RTL freeze | not measured yet | none |
+| coverage | 90% of lines and branches from RTL freeze | 99.1% of lines, 98.8% of branches | test command |
 
 
 ## Status
@@ -55,8 +55,8 @@ observation flops capture the macro inputs in test mode and scan_en blocks macro
 prediction queues hold six entries.
 
 Open: the block is not signed off. No clock tree, routing or GDS has been made yet, so every layout,
-timing, deck and netlist check of `signoff` stands in signoff/pending with its best figure, and coverage
-joins CI at RTL freeze. The size bar of the locked limits plans 100,000 cells where the requirements plan
+timing, deck and netlist check of `signoff` stands in signoff/pending with its best figure. Coverage is
+already measured in CI. The size bar of the locked limits plans 100,000 cells where the requirements plan
 about 50,000 instances; it is listed as pending too.
 
 Known weaknesses:
@@ -98,7 +98,7 @@ OpenROAD-flow-scripts. Only SIGNOFF PASS from `signoff` signs the block off.
 
 | command | what it does |
 |---|---|
-| `signoff run signoff/beryl_btb.toml --only lock,design,bench,goals,mutants,faults --out build/signoff/test` | the test command (`make test`): lock, design, every bench run, the throughput goals, the mutants and the planted macro fault |
+| `signoff run signoff/beryl_btb.toml --only lock,design,bench,goals,coverage,mutants,faults --out build/signoff/test` | the test command (`make test`): lock, design, every bench run, the throughput goals, coverage, the mutants and the planted macro fault |
 | `make model` | the reference model against the RTL on three seeds |
 | `make synth`, `make floorplan`, `make place` | the flow up to a placed database in build/flow |
 | `make own-checks`, `make own-checks-selftest` | scan shift simulation through every chain, four-state reset check and layout figures, and each of them on its bad input |
