@@ -10,7 +10,7 @@ stacks, an AXI4-Lite control port, an IEEE 1149.1 TAP and a March C- memory BIST
 
 ![placement](doc/images/placement.png)
 
-Placement of run place-2 (commit 692666d), 213 x 143 um. The two macro rows (dark) face their pin
+Placement of run place-3 (commit a45ceae), 213 x 143 um. The two macro rows (dark) face their pin
 channels, and standard cells are coloured by unit: issue and P0 red, P2 select orange, P3 target yellow,
 prediction queues purple, return stacks violet, NRU bits blue, predecoder light green, fill register dark
 green (the band across the middle), install queue and engine teal, update unit dark blue, prefetch queue
@@ -37,7 +37,7 @@ signed off.
 | SLVT share | at most 25% of cells | 21.5% | place-3 |
 | static IR drop | at most 3% per rail | 2.82% on VSS, 2.26% on VDD (estimate) | place-3, own IR script |
 | scan chains | 16, lengths within one flop | 693 to 694 flops | place-3 |
-| constraints by mode | budgets, derates and exceptions of the specification | early sign-off passes sdc, constrained and exceptions in all four modes | early run on place-2 |
+| constraints by mode | budgets, derates and exceptions of the specification | early sign-off passes sdc (40 of 40), constrained (33 of 33) and exceptions (3 of 3) in all four modes | early run of CI on the placed database |
 | mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30 caught, and the control-logic draw passes | test command |
 | MBIST on the routed netlist | every macro passes | passes on the RTL (bench mbist); no routed netlist yet | bench mbist |
 | coverage | 90% of lines and branches from RTL freeze | 99.1% of lines, 98.8% of branches | test command |
