@@ -49,3 +49,13 @@ not reached.
      - not routed
      - 7,965
      - place-3.rst
+   * - place-4
+     - 1f2aa8b
+     - detailed placement
+     - -7.1
+     - -8.4
+     - not timed
+     - 24.2 (633 tiles, 0.68%)
+     - not routed
+     - 7,998
+     - place-4.rst

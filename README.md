@@ -10,7 +10,7 @@ stacks, an AXI4-Lite control port, an IEEE 1149.1 TAP and a March C- memory BIST
 
 ![placement](doc/images/placement.png)
 
-Placement of run place-3 (commit a45ceae), 213 x 143 um. The two macro rows (dark) face their pin
+Placement of run place-4 (commit 1f2aa8b, as CI builds it), 213 x 143 um. The two macro rows (dark) face their pin
 channels, and standard cells are coloured by unit: issue and P0 red, P2 select orange, P3 target yellow,
 prediction queues purple, return stacks violet, NRU bits blue, predecoder light green, fill register dark
 green (the band across the middle), install queue and engine teal, update unit dark blue, prefetch queue
@@ -19,24 +19,24 @@ olive, AXI, TAP and MBIST pink.
 ## Targets and results
 
 Figures of the trial netlist. Bench figures come from the test command at commit 2c66615; layout
-figures from run place-3 (commit a45ceae, records in runs/). Placement figures use estimated parasitics
+figures from run place-4 (commit 1f2aa8b, the flow of CI; records in runs/). Placement figures use estimated parasitics
 and ideal clocks, and the IR figure is the project's own estimate on the floorplan, so none of them is
 signed off.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock at SS (0.63 V, 100 C) | 1.176 ns, setup slack not negative | -0.2 ps worst setup slack after placement | place-3 |
+| clock at SS (0.63 V, 100 C) | 1.176 ns, setup slack not negative | -7.1 ps worst setup slack after placement (5% of the period is -59 ps) | place-4 |
 | lookups, two threads | at least 1,000 per 1,000 cycles | 1,000 | bench workload |
 | lookups, one thread | at least 1,000 per 1,000 cycles | 1,000 | bench workload |
 | bubbles per taken prediction (x100) | at most 200 | 200 | bench workload |
 | fill lines predecoded | at least 1,000 per 1,000 cycles | 1,000 | bench workload |
 | fetch request to prediction | five cycles | five, checked on every request of the redirect run | bench redirect |
-| instances | about 50,000 | 48,107 placed cells and 14 macros; about 51,700 predicted after routing | place-3 |
-| RAS_DEPTH | 12 to 24, nearest the planned size | 12 | place-2, place-3 |
-| utilization at RTL freeze | 53% | 51.8% after placement | place-3 |
-| SLVT share | at most 25% of cells | 21.5% | place-3 |
-| static IR drop | at most 3% per rail | 2.82% on VSS, 2.26% on VDD (estimate) | place-3, own IR script |
-| scan chains | 16, lengths within one flop | 693 to 694 flops | place-3 |
+| instances | about 50,000 | 48,565 placed cells and 14 macros; about 52,200 predicted after routing | place-4 |
+| RAS_DEPTH | 12 to 24, nearest the planned size | 12 | place-2 |
+| utilization at RTL freeze | 53% | 51.9% after placement | place-4 |
+| SLVT share | at most 25% of cells | 21.7% | place-4 |
+| static IR drop | at most 3% per rail | 2.82% on VSS, 2.26% on VDD (estimate) | place-4, own IR script |
+| scan chains | 16, lengths within one flop | 693 to 694 flops | place-4 |
 | constraints by mode | budgets, derates and exceptions of the specification | early sign-off passes sdc (40 of 40), constrained (33 of 33) and exceptions (3 of 3) in all four modes | early run of CI on the placed database |
 | mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30 caught, and the control-logic draw passes | test command |
 | MBIST on the routed netlist | every macro passes | passes on the RTL (bench mbist); no routed netlist yet | bench mbist |
@@ -69,7 +69,7 @@ Known weaknesses:
   pipeline timing and register reads, not the predecoder's latency or the cycle of each install.
 - The IR figure is an estimate of the project's own script on the floorplan with 80 mW spread over the
   cells; it leaves 0.18% to the 3% limit on VSS.
-- The instance count is predicted at about 51,700 after routing, about 1,700 above the plan, with
+- The instance count is predicted at about 52,200 after routing, about 2,200 above the plan, with
   RAS_DEPTH already at its floor.
 
 
