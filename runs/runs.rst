@@ -59,3 +59,13 @@ not reached.
      - not routed
      - 7,998
      - place-4.rst
+   * - cts-1
+     - 692666d, with clock-tree hooks that are not in the repository
+     - clock tree
+     - -170.4
+     - -11,834
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - cts-1.rst
