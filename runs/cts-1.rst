@@ -29,8 +29,8 @@ of what the stock approach gives on this block.
      - 218 ps, insertion 227 to 410 ps
 
 The clock tree's spread of about 180 ps between the earliest and the latest clk sinks ate the margin of the
-P2 and redirect paths. The P2 registers (u_select) sit at the late end of the tree. Repair after the tree
-worked for about 400 iterations on one clock-gate enable and did not converge.
+P2 and redirect paths. A P2 register (u_select.target_valid) has the latest clk arrival. Repair after the tree
+spent its iterations on one clock-gate enable (_68788_/ENA) and ended at -170 ps.
 
 Not landed, and the cause not yet fixed: the next attempt must balance the macro clock pins against the
 P0 and P1 registers (macro pins off the macro tree and hung on the register tree), estimate the clock
