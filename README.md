@@ -54,8 +54,9 @@ requesting thread in bit 555 and the prefetch request carries pf_req_thread, the
 observation flops capture the macro inputs in test mode and scan_en blocks macro writes, and the
 prediction queues hold six entries.
 
-Open: the block is not signed off. No clock tree, routing or GDS has been made yet, so every layout,
-timing, deck and netlist check of `signoff` stands in signoff/pending with its best figure. Coverage is
+Open: the block is not signed off. A first clock tree missed setup by 170 ps with 218 ps of skew on clk
+(runs/cts-1.rst), and no routing or GDS has been made yet, so every layout, timing, deck and netlist
+check of `signoff` stands in signoff/pending with its best figure. Coverage is
 already measured in CI. The size bar of the locked limits plans 100,000 cells where the requirements plan
 about 50,000 instances; it is listed as pending too.
 
