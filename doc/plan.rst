@@ -447,11 +447,11 @@ A 136 um high block holds two or three bump rows, depending on where the chip's 
    * - total (estimate)
      - 11.0 to 13.0 (1.7% to 2.1%)
      - 16.1 (2.6%)
-   * - own IR script, at 1.25 times the heavier run
-     - not yet run
-     - not yet run
+   * - own IR script on the floorplan of run place-4, at 1.25 times 80 mW
+     - 17.8 on VSS, 14.2 on VDD (2.82% and 2.26%)
+     - not run
 
-The estimate meets 3% in both cases, but with only two bump rows the margin is 0.4 points, and it is gone if the footprint shrinks to 5 um. The integration notes therefore ask that the block be placed so that three bump rows fall on it (the lowest row centered 5 to 31 um above the south die edge). The figure of the project's own IR script replaces this estimate once the script has run on the floorplan.
+The hand estimate meets 3% in both cases, but with only two bump rows the margin is 0.4 points, and it is gone if the footprint shrinks to 5 um. The integration notes therefore ask that the block be placed so that three bump rows fall on it (the lowest row centered 5 to 31 um above the south die edge). The project's own IR script solves the grid as the floorplan draws it, with six bumps per rail and their 16 um footprints as feed points, the cell current spread along the rails and the macro powers at their pins. It reads more than the hand estimate, worst on VSS at the return macro in the north-west corner, and leaves 0.18 points of margin. Sign-off's own drop check on the routed block replaces both figures.
 
 Size
 ----
