@@ -40,6 +40,21 @@ class Mesh:
         if a != b:
             self.edges.append((a, b, 1.0 / max(ohms, 1e-6)))
 
+    def unfed(self):
+        """Loaded nodes without a path to a fixed node."""
+        parent = list(range(len(self.index)))
+
+        def root(node):
+            while parent[node] != node:
+                parent[node] = parent[parent[node]]
+                node = parent[node]
+            return node
+
+        for a, b, _ in self.edges:
+            parent[root(a)] = root(b)
+        fed = {root(node) for node in self.fixed}
+        return [node for node, amps in self.current.items() if amps and root(node) not in fed]
+
     def solve(self):
         count = len(self.index)
         edges = np.array(self.edges)
@@ -155,7 +170,7 @@ class Straps:
         return found
 
 
-def build(block, net_name, plan, cell_watts, macro_scale, scale):
+def build(block, net_name, plan, scale, cell_watts=0.0, instance_watts=None):
     dbu = block.getDbUnitsPerMicron()
     mesh = Mesh()
     # VDD carries the load current out of the grid, VSS into it
@@ -217,6 +232,23 @@ def build(block, net_name, plan, cell_watts, macro_scale, scale):
     if not feeds:
         sys.exit(f"ir_estimate: no bump of {net_name} lands on an M9 strap")
 
+    # cell taps on the rail of each cell row
+    taps = None
+    if instance_watts is not None:
+        taps = []
+        rails = layers["M2"]
+        for inst in block.getInsts():
+            if inst.getMaster().getName() in MACRO_MW or instance_watts[inst.getName()] <= 0.0:
+                continue
+            watts = instance_watts[inst.getName()]
+            box = inst.getBBox()
+            x = (box.xMin() + box.xMax()) // 2
+            found = rails.covering(x, box.yMin()) + rails.covering(x, box.yMax())
+            if not found:
+                sys.exit(f"ir_estimate: no {net_name} rail under {inst.getName()}")
+            rails.points[found[0]].add(x)
+            taps.append((found[0], x, watts))
+
     # straps
     rail_length = 0
     for layer, straps in layers.items():
@@ -230,19 +262,26 @@ def build(block, net_name, plan, cell_watts, macro_scale, scale):
             if layer == "M2":
                 rail_length += ordered[-1] - ordered[0] if ordered else 0
 
-    # loads: cells along the rails by length, macros over their vias
-    cell_amps = scale * cell_watts / SUPPLY_V
+    # loads: cells along the rails by length, or each cell at its own tap, macros over their vias
     rails = layers["M2"]
-    for i, points in rails.points.items():
-        ordered = sorted(points)
-        for position, along in enumerate(ordered):
-            left = ordered[max(position - 1, 0)]
-            right = ordered[min(position + 1, len(ordered) - 1)]
-            share = (right - left) / 2.0 / rail_length
-            mesh.current[mesh.node(("M2", i, along))] += sign * cell_amps * share
+    if taps is None:
+        cell_amps = scale * cell_watts / SUPPLY_V
+        for i, points in rails.points.items():
+            ordered = sorted(points)
+            for position, along in enumerate(ordered):
+                left = ordered[max(position - 1, 0)]
+                right = ordered[min(position + 1, len(ordered) - 1)]
+                share = (right - left) / 2.0 / rail_length
+                mesh.current[mesh.node(("M2", i, along))] += sign * cell_amps * share
+    else:
+        cell_amps = 0.0
+        for i, x, watts in taps:
+            amps = scale * watts / SUPPLY_V
+            mesh.current[mesh.node(("M2", i, x))] += sign * amps
+            cell_amps += amps
     macro_amps = 0.0
     for inst in macros:
-        amps = macro_scale * MACRO_MW[inst.getMaster().getName()] * 1e-3 / SUPPLY_V
+        amps = scale * MACRO_MW[inst.getMaster().getName()] * 1e-3 / SUPPLY_V
         nodes = macro_nodes.get(inst.getName())
         if not nodes:
             sys.exit(f"ir_estimate: macro {inst.getName()} has no via on {net_name}")
@@ -250,6 +289,10 @@ def build(block, net_name, plan, cell_watts, macro_scale, scale):
             mesh.current[node] += sign * amps / len(nodes)
         macro_amps += amps
 
+    unfed = mesh.unfed()
+    if unfed:
+        key = next(key for key, node in mesh.index.items() if node == unfed[0])
+        sys.exit(f"ir_estimate: {len(unfed)} loaded nodes of {net_name} have no path to a bump, first {key}")
     voltage = mesh.solve()
     drop = SUPPLY_V - voltage if net_name == "VDD" else voltage
     worst = int(np.argmax(drop))
@@ -269,6 +312,59 @@ def build(block, net_name, plan, cell_watts, macro_scale, scale):
             "nodes": len(mesh.index), "resistors": len(mesh.edges), "feeds": feeds}
 
 
+def read_power(path):
+    """Total power of every instance, from OpenROAD's report_power -instances."""
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        sys.exit(f"ir_estimate: cannot read {path}: {error.strerror}")
+    if len(lines) < 4 or lines[0].split() != ["Internal", "Switching", "Leakage", "Total"] \
+            or not lines[2].startswith("---"):
+        sys.exit(f"ir_estimate: {path} is not a per-instance power report")
+    watts = {}
+    for number, line in enumerate(lines[3:], 4):
+        fields = line.split()
+        try:
+            total = float(fields[3])
+        except (IndexError, ValueError):
+            total = None
+        if len(fields) != 5 or total is None or total < 0.0:
+            sys.exit(f"ir_estimate: {path}:{number}: cannot read '{line}'")
+        if fields[4] in watts:
+            sys.exit(f"ir_estimate: {path}:{number}: {fields[4]} is listed twice")
+        watts[fields[4]] = total
+    return watts
+
+
+def workloads(block, sources):
+    """Power of each run, checked against the database's instances; macros at their full-rate figures."""
+    names = {inst.getName() for inst in block.getInsts()}
+    unrated = sorted({inst.getMaster().getName() for inst in block.getInsts()
+                      if inst.getMaster().isBlock() and inst.getMaster().getName() not in MACRO_MW})
+    if unrated:
+        sys.exit(f"ir_estimate: no full-rate power is given for macro {unrated[0]}")
+    macro_watts = sum(MACRO_MW[inst.getMaster().getName()] * 1e-3 for inst in block.getInsts()
+                      if inst.getMaster().getName() in MACRO_MW)
+    runs = []
+    for source in sources:
+        run, _, path = source.partition("=")
+        if not path:
+            sys.exit(f"ir_estimate: --power takes RUN=FILE, not {source}")
+        watts = read_power(path)
+        missing = sorted(names - watts.keys())
+        unknown = sorted(watts.keys() - names)
+        if missing:
+            sys.exit(f"ir_estimate: {path} lacks {len(missing)} of the database's instances, first {missing[0]}")
+        if unknown:
+            sys.exit(f"ir_estimate: {path} lists {len(unknown)} instances that the database lacks, first {unknown[0]}")
+        cells = {name: value for name, value in watts.items()
+                 if block.findInst(name).getMaster().getName() not in MACRO_MW}
+        runs.append({"run": run, "path": path, "watts": cells, "cell_watts": sum(cells.values()),
+                     "macro_watts": macro_watts})
+    return runs
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
@@ -276,23 +372,44 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--sources", help="TOML fragment with the bump feed points for sign-off")
     parser.add_argument("--cell-mw", type=float, default=80.0)
+    parser.add_argument("--power", action="append", metavar="RUN=FILE",
+                        help="per-instance cell power of a run; the heavier run replaces --cell-mw")
+    parser.add_argument("--parasitics", choices=("spef", "estimate"), help="how the power runs took their wires")
     parser.add_argument("--scale", type=float, default=1.25)
     parser.add_argument("--limit-pct", type=float, default=3.0)
     args = parser.parse_args()
 
     db = odb.dbDatabase.create()
-    odb.read_db(db, args.odb)
+    if not odb.read_db(db, args.odb):
+        sys.exit(f"ir_estimate: cannot read {args.odb}")
     block = db.getChip().getBlock()
     with open(args.plan) as handle:
         plan = json.load(handle)
 
-    results = [build(block, net, plan, args.cell_mw * 1e-3, args.scale, args.scale) for net in ("VDD", "VSS")]
+    lines = [f"Static IR estimate of {args.odb}"]
+    if args.power:
+        runs = workloads(block, args.power)
+        heavier = max(runs, key=lambda run: run["cell_watts"] + run["macro_watts"])
+        results = [build(block, net, plan, args.scale, instance_watts=heavier["watts"]) for net in ("VDD", "VSS")]
+        macros = sum(1 for inst in block.getInsts() if inst.getMaster().getName() in MACRO_MW)
+        wires = {"spef": "extracted parasitics",
+                 "estimate": "parasitics estimated from placement"}.get(args.parasitics, "parasitics not stated")
+        lines += [f"cells at their own power in the heavier run ({wires}), macros at full rate, both times "
+                  f"{args.scale}, supply {SUPPLY_V} V, {len(plan['bumps'])} bumps on a 50 um grid",
+                  f"every macro is taken at full rate in both runs: MBIST drives all {macros} at once, and in the "
+                  f"workload a lookup reads all {macros} in every cycle", "",
+                  "| run | cell mW | macro mW | total mW | power file |", "|---|---|---|---|---|"]
+        for run in runs:
+            mark = " (heavier)" if run is heavier else ""
+            lines.append(f"| {run['run']}{mark} | {1e3 * run['cell_watts']:.2f} | {1e3 * run['macro_watts']:.2f} | "
+                         f"{1e3 * (run['cell_watts'] + run['macro_watts']):.2f} | {run['path']} |")
+    else:
+        results = [build(block, net, plan, args.scale, cell_watts=args.cell_mw * 1e-3) for net in ("VDD", "VSS")]
+        lines.append(f"cells {args.scale} x {args.cell_mw} mW spread along the rails, macros {args.scale} x "
+                     f"their powers, supply {SUPPLY_V} V, {len(plan['bumps'])} bumps on a 50 um grid")
 
-    lines = [f"Static IR estimate of {args.odb}",
-             f"cells {args.scale} x {args.cell_mw} mW spread along the rails, macros {args.scale} x "
-             f"their powers, supply {SUPPLY_V} V, {len(plan['bumps'])} bumps on a 50 um grid",
-             "", "| net | cell mA | macro mA | feed points | worst drop mV | worst % | worst at | at macro pins mV |",
-             "|---|---|---|---|---|---|---|---|"]
+    lines += ["", "| net | cell mA | macro mA | feed points | worst drop mV | worst % | worst at | at macro pins mV |",
+              "|---|---|---|---|---|---|---|---|"]
     for result in results:
         lines.append(f"| {result['net']} | {1e3 * result['cell_amps']:.1f} | {1e3 * result['macro_amps']:.1f} | "
                      f"{len(result['feeds'])} | {result['worst_mv']:.2f} | {result['worst_pct']:.2f} | "
@@ -307,6 +424,10 @@ def main():
 
     if args.sources:
         with open(args.sources, "w") as handle:
+            handle.write(f"# bump feed points of the floorplan, one per {FEED_STEP_UM:g} um along each bump's "
+                         "M9 strap\n")
+            handle.write("# generated by scripts/ir_estimate.py --sources from the floorplan database "
+                         "(make floorplan); do not edit\n")
             handle.write("[power]\n")
             for result in results:
                 points = ", ".join(json.dumps(point) for point in result["feeds"])

@@ -1,4 +1,4 @@
-include = "signoff/beryl_btb.limits.toml"
+include = ["signoff/beryl_btb.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 # axi_clk is made from the core clock's source and rises with every other clk edge, so the paths
 # between the two are timed
@@ -22,6 +22,15 @@ model = ["tb/macros/fakeregfile_128x64.v"]
 [[macro]]
 name = "fakeram7_64x28"
 model = ["tb/macros/fakeram7_64x28.v"]
+
+# power and IR drop
+# Macro power is the specification's full-rate figure, since the workload reads every macro each cycle.
+# The bump feed points are in the included power_sources.toml.
+
+[power]
+macro_mw.fakeram_256x64 = 3.0
+macro_mw.fakeregfile_128x64 = 2.0
+macro_mw.fakeram7_64x28 = 0.8
 
 # one thread alone on straight-line code must also reach one lookup per cycle
 
