@@ -225,7 +225,7 @@ def build(netlist, models, work, timeout):
                   "-Wno-style", "--timescale", "1ns/1ps", "--top-module", TOP, "-j", "4", "--output-split", "20000",
                   "--Mdir", objects, "-o", "activity_sim", *bench, wrapper, netlist, *models, *kit.macro_models()],
                  os.path.join(work, "verilator.log"), timeout)
-    return os.path.join(objects, "activity_sim")
+    return os.path.abspath(os.path.join(objects, "activity_sim"))
 
 
 def run_bench(binary, test, work, extra, timeout, log_name):

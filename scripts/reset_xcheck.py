@@ -72,7 +72,7 @@ def rtl_sources():
 
 def simulate(label, design, work, testbench, library, macros, plusargs, timeout):
     os.makedirs(work, exist_ok=True)
-    simulation = os.path.join(work, "reset_xcheck.vvp")
+    simulation = os.path.abspath(os.path.join(work, "reset_xcheck.vvp"))
     kit.run_tool(["iverilog", "-g2012", "-o", simulation, "-s", TOP, testbench, *design, library, macros],
                  os.path.join(work, "iverilog.log"), timeout)
     output = kit.run_tool(["vvp", "-n", simulation, *[f"+{plusarg}" for plusarg in plusargs]],

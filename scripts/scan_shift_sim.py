@@ -360,7 +360,7 @@ def main():
     testbench = write_testbench(args.work, ports, chains, sequences, snapshots, cycles)
     library = cell_library(args.work)
 
-    simulation = os.path.join(args.work, "scan_shift.vvp")
+    simulation = os.path.abspath(os.path.join(args.work, "scan_shift.vvp"))
     run_tool(["iverilog", "-g2012", "-o", simulation, "-s", "scan_shift_tb", testbench, netlist, library,
               *macro_models()], os.path.join(args.work, "iverilog.log"), args.timeout)
     output = run_tool(["vvp", "-n", simulation], os.path.join(args.work, "vvp.log"), args.timeout, cwd=args.work)
