@@ -4,8 +4,10 @@ MODEL_SEEDS = 1 2 3
 
 include flow/flow.mk
 include flow/checks.mk
+include flow/ir.mk
+include flow/handoff.mk
 
-.PHONY: model sim test early ci
+.PHONY: model sim test early ci signoff
 
 # reference model against the RTL, on the same stimulus
 model:
@@ -23,4 +25,13 @@ test:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
 
-ci: test model place check-layout-test early
+ci: test model place check-layout-test early check-power-sources check-power-sources-test
+
+# The whole sign-off on the routed level and the project's own checks on it. Every step runs whatever the
+# one before it gave, and the target fails if any of them failed.
+signoff: gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full --record || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-ir || status=1; \
+	exit $$status

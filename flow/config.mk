@@ -57,7 +57,38 @@ export POST_DETAIL_PLACE_TCL = flow/place_check.tcl
 export TNS_END_PERCENT = 100
 export PLACE_REPAIR_ITERATIONS = 200
 
+# clock tree
+# Every stage from here on loads the slow and the fast corner (flow.mk passes CORNERS). The tree is built
+# of one strong buffer, and timing is repaired only once the port delays follow the built tree.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export PRE_CTS_TCL = flow/cts_pre.tcl
+export POST_CTS_TCL = flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 5
+export CTS_SETUP_MARGIN = 20
+export CTS_TNS_END_PERCENT = 30
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
 # routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export PRE_FINAL_REPORT_TCL = flow/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL = flow/final_pre.tcl
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = flow/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/global_route_post.tcl
+export GRT_TNS_END_PERCENT = 10
+
+# finishing
+# The kit has no layout for its fake memories, so all three stay empty cells in the GDS. The platform's
+# default pattern covers fakeram alone and would stop the merge at the register file.
+export GDS_ALLOW_EMPTY = fake.*
+export POST_FINAL_REPORT_TCL = flow/final_post.tcl
+
+# Metal fill stays off. The kit has no fill rules and no density checks, its layer map has no fill
+# purpose, and fill over the memories' M1 to M4 obstructions would be read as shorts. Rows are filled
+# with the platform's filler cells at routing.
+export USE_FILL = 0

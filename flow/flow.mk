@@ -12,7 +12,7 @@ ORFS = env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS $(MAKE) --no-print-directory 
 	DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(FLOW_WORK) NUM_CORES=8 DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
 
-.PHONY: synth floorplan place flow-clean check-layout-test
+.PHONY: synth floorplan place cts route gds flow-clean check-layout-test
 
 synth:
 	$(ORFS) synth
@@ -28,6 +28,21 @@ floorplan: synth
 place: floorplan
 	$(ORFS) place
 	openroad -python -exit scripts/check_layout.py --odb $(FLOW_RESULTS)/3_place.odb --config $(FLOW_CONFIG)
+
+# Placement is repaired at the slow corner of synthesis alone. From the clock tree on, every stage loads the
+# slow and the fast corner, so that hold is repaired where it binds. The stock metrics reports are skipped
+# there, because their checks from the inputs take minutes once port delays refer to register clock pins;
+# the stage hooks write the timing and clock reports instead.
+ROUTE_ORFS = $(ORFS) CORNERS='slow fast' SKIP_REPORT_METRICS=1
+
+cts: place
+	$(ROUTE_ORFS) cts
+
+route: cts
+	$(ROUTE_ORFS) route
+
+gds: route
+	$(ROUTE_ORFS) finish
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

@@ -1,0 +1,227 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc buffer_like { inst } {
+  set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+  expr { $cell != "NULL" && ([$cell is_buffer] || [$cell is_inverter]) }
+}
+
+proc output_net { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# register tree of clk
+# Leaf buffers are reached from the port through buffers and inverters alone, so no clock gate lies above
+# them, and each drives registers. Buffers that drive clock gates sit a whole subtree higher and are not
+# leaves.
+set leaves {}
+set nets [list [[$block findBTerm clk] getNet]]
+while { [llength $nets] > 0 } {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set drives_registers 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [buffer_like $inst] && [output_net $inst] != "NULL" } {
+      lappend nets [output_net $inst]
+    } elseif { [[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]] } {
+      set drives_registers 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && $drives_registers } {
+      lappend leaves [$iterm getInst]
+    }
+  }
+}
+if { [llength $leaves] == 0 } {
+  utl::error FLW 211 "no leaf buffer on the clk tree"
+}
+
+# macro clock pins
+# Each macro gets a buffer of its own beside its clock pin, driven from the same net as the leaf buffer
+# nearest to that pin, so that it is clocked at the level of the registers around it.
+set hung 0
+foreach inst_name [lsort -unique [lmap entry $::macro_clock_pins { lindex $entry 0 }]] {
+  set macro [$block findInst $inst_name]
+  set pins {}
+  foreach entry $::macro_clock_pins {
+    if { [lindex $entry 0] == $inst_name } {
+      lappend pins [$macro findITerm [lindex $entry 1]]
+    }
+  }
+  set box [[lindex $pins 0] getBBox]
+  set pin_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set pin_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+
+  set nearest ""
+  set best 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+    if { $nearest == "" || $distance < $best } {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+
+  set buffer [odb::dbInst_create $block [$nearest getMaster] "macro_clock_$hung"]
+  set net [odb::dbNet_create $block "macro_clock_$hung"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    $pin connect $net
+  }
+
+  # the pins face the channel, so the buffer goes just outside the macro edge that holds them
+  set macro_box [$macro getBBox]
+  set halo [expr { round(2.5 * $dbu) }]
+  if { $pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x } {
+    set x [expr { [$macro_box xMin] - $halo - [[$buffer getMaster] getWidth] }]
+  } else {
+    set x [expr { [$macro_box xMax] + $halo }]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  incr hung
+}
+puts "Clock tree: $hung macros hung on the register tree of clk"
+
+# clk and axi_clk
+# axi_clk has a short tree of its own. Paths between the two clocks are timed, so its root is delayed by a
+# chain of buffers beside its port until both trees reach their registers at the same mean time.
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+set corner [lindex $::env(CORNERS) 0]
+set axi_clk_port [$block findBTerm axi_clk]
+set port_box [$axi_clk_port getBBox]
+set chain_location [list [expr { [$port_box xMin] / double($dbu) - 4.0 }] \
+  [expr { ([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu }]]
+
+proc axi_clk_gap { corner } {
+  estimate_parasitics -placement
+  expr { [mean_clock_arrival clk $corner] - [mean_clock_arrival axi_clk $corner] }
+}
+
+proc delay_axi_clk { count location } {
+  set port_net [[[ord::get_db_block] findBTerm axi_clk] getNet]
+  for { set index 0 } { $index < $count } { incr index } {
+    set name "axi_clk_delay_[incr ::axi_clk_delays]"
+    insert_buffer -net [get_nets [$port_net getName]] -buffer_cell $::env(CLOCK_DELAY_CELL) \
+      -location $location -buffer_name $name -net_name $name
+  }
+}
+
+# Each pass fills half the gap that the last step predicts, so the chain closes in without overshooting.
+set ::axi_clk_delays 0
+set gap [axi_clk_gap $corner]
+set step 15.0
+while { $gap > $step / 2.0 && $::axi_clk_delays < 40 } {
+  set count [expr { max(1, int($gap / $step / 2.0)) }]
+  delay_axi_clk $count $chain_location
+  set closer [axi_clk_gap $corner]
+  if { $gap - $closer > 1.0 } {
+    set step [expr { ($gap - $closer) / $count }]
+  }
+  set gap $closer
+  puts [format "Clock tree: axi_clk %.1f ps ahead of clk after %d delay buffers" $gap $::axi_clk_delays]
+}
+puts [format "Clock tree: %d delay buffers on axi_clk, %.1f ps from the mean arrival of clk at %s" \
+  $::axi_clk_delays $gap $corner]
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+
+# constraints on the built tree
+# Port delays now count from the registers' mean clock arrival. scan_en and test_mode are freed again, as at
+# placement, so that the scan paths get their hold repair.
+source $::env(FLOW_SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+
+# macro inputs
+# Hold buffers belong on the index sources and the BIST controller outputs. The nets from the last gate
+# before each macro input, the BIST mux or the enable gate after it, are kept untouched. A net that a
+# register drives is left free, because it also carries that register's scan path.
+set kept 0
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isInputSignal] || $net == "NULL" || [$net getSigType] == "CLOCK" } {
+      continue
+    }
+    while { $net != "NULL" && ![$net isDoNotTouch] } {
+      set driver ""
+      foreach other [$net getITerms] {
+        if { [$other isOutputSignal] } {
+          set driver [$other getInst]
+        }
+      }
+      if { $driver == "" || [[$driver getMaster] isSequential] } {
+        break
+      }
+      $net setDoNotTouch 1
+      incr kept
+      if { ![buffer_like $driver] } {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+}
+puts "Clock tree: $kept nets into the macros kept free of repair"
+
+# clock gates short on their enable
+# A gate is clocked a whole subtree ahead of the registers that launch its enable, so its check loses that
+# subtree's delay. Where an enable is short, the gate's clock pin is delayed by the shortfall, up to four
+# buffers. Its registers move with it, and the repair below takes up their paths.
+estimate_parasitics -placement
+set delayed 0
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set enable [sta::find_pin "[$inst getName]/ENA"]
+  set clock_pin [sta::find_pin "[$inst getName]/CLK"]
+  for { set count 0 } { $count < 4 && [get_property $enable slack_max] < 0.0 } { incr count } {
+    set name "clock_gate_delay_[incr delayed]"
+    insert_buffer -load_pins $clock_pin -buffer_cell $::env(CLOCK_DELAY_CELL) -buffer_name $name -net_name $name
+  }
+}
+puts "Clock tree: $delayed delay buffers ahead of clock gates"
+detailed_placement
+
+# timing repair on the built tree
+# Thousands of scan paths between neighbouring flops need hold delay. The kit's delay cells give more delay
+# per cell than buffers, so they are freed for this repair alone. Setup is repaired with a margin here,
+# where a repair step is cheap, because global routing reads the same paths some 40 ps slower.
+# Each setup pass at two corners takes seconds on this block, so the margin is sought on the worst share of
+# the violating endpoints alone, and global routing repairs the rest.
+estimate_parasitics -placement
+set ::env(TNS_END_PERCENT) $::env(CTS_TNS_END_PERCENT)
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+repair_timing_helper -setup_margin $::env(CTS_SETUP_MARGIN)
+set_dont_use $::env(DONT_USE_CELLS)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+set ::env(TIMING_REPORT) $::env(REPORTS_DIR)/4_cts_timing.txt
+source flow/timing_report.tcl
+
+set ::env(CLOCK_REPORT) $::env(REPORTS_DIR)/4_clock.txt
+source scripts/clock_report.tcl
