@@ -57,4 +57,4 @@ check-power-sources-test:
 	if $(MAKE) --no-print-directory -f $(IR_MAKEFILE) check-power-sources IR_SOURCES=tests/cases/ir_sources_bad.toml \
 		> $(IR_SELFTEST)/sources.log 2>&1; then \
 		echo "power sources check passed a changed copy"; exit 1; fi
-	grep "differ: byte" $(IR_SELFTEST)/sources.log
+	grep -E "differ: (byte|char) " $(IR_SELFTEST)/sources.log
