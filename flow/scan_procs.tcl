@@ -38,3 +38,28 @@ proc clock_root { iterm } {
   }
   return ""
 }
+
+# a clock gate between the clock port and this flop
+proc gated { inst } {
+  set iterm [$inst findITerm CLK]
+  for { set depth 0 } { $depth < 32 } { incr depth } {
+    set net [$iterm getNet]
+    if { $net == "NULL" } {
+      return 0
+    }
+    lassign [driver_of $net] kind driver
+    if { $kind != "cell" } {
+      return 0
+    }
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if { [string match ICG* $master] } {
+      return 1
+    }
+    if { ![regexp {^(BUF|HB|INV|CKINV)} $master] } {
+      return 0
+    }
+    set iterm [$source findITerm A]
+  }
+  return 0
+}

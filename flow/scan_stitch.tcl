@@ -73,6 +73,25 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   set members [lrange $order $start [expr { $start + $length - 1 }]]
   incr start $length
   set last [expr { [llength $members] - 1 }]
+
+  # ends of the chain on ungated flops
+  # scan_in and scan_out make the first and the last flop port registers, which must be clocked near the
+  # mean arrival. A flop behind a clock gate is a whole subtree late, so each end trades places with the
+  # nearest ungated flop of the chain.
+  for { set index 0 } { $index < $last && [gated [lindex $members $index 2]] } { incr index } { }
+  if { $index > 0 && $index < $last } {
+    set members [lreplace [lreplace $members $index $index [lindex $members 0]] 0 0 [lindex $members $index]]
+  }
+  for { set index $last } { $index > 1 } { incr index -1 } {
+    lassign [lindex $members $index] - - inst domain
+    if { ![gated $inst] && ![first_stage $inst $domain] } {
+      break
+    }
+  }
+  if { $index > 1 && $index < $last } {
+    set members [lreplace [lreplace $members $index $index [lindex $members $last]] $last $last [lindex $members $index]]
+  }
+
   while { $last > 0 && [first_stage [lindex $members $last 2] [lindex $members $last 3]] } {
     set members [lreplace $members $last-1 $last [lindex $members $last] [lindex $members $last-1]]
   }
@@ -145,6 +164,16 @@ foreach definition $definitions {
 }
 close $file
 puts "Scan stitch: $chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
+set gated_ends 0
+foreach definition $definitions {
+  set names [lindex $definition 2]
+  foreach name [list [lindex $names 0] [lindex $names end]] {
+    if { ![string match "lockup *" $name] && [gated [$block findInst $name]] } {
+      incr gated_ends
+    }
+  }
+}
+puts "Scan stitch: $gated_ends chain ends on gated flops"
 if { [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1 } {
   utl::error FLW 174 "scan chain lengths differ by more than one flop"
 }
