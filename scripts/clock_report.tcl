@@ -79,6 +79,7 @@ proc port_register_pins { } {
 set latencies [clock_pin_latencies]
 set at_ports [port_register_pins]
 
+set outside {}
 set file [open $::env(CLOCK_REPORT) w]
 puts $file "Clock arrival at register clock pins, ps, midway between early and late"
 puts $file "Port registers are held to within 5% of the period or 30 ps of the mean, whichever is larger."
@@ -109,6 +110,9 @@ dict for {clock corners} $latencies {
       if { [dict exists $at_ports $pin] } {
         incr ports
         set off [expr { max($off, abs($latency - $mean)) }]
+        if { abs($latency - $mean) > $bar } {
+          lappend outside [list $clock $corner $pin [expr { $latency - $mean }] [expr { abs($latency - $mean) }]]
+        }
       }
     }
     set macro_low "-"
@@ -125,5 +129,13 @@ dict for {clock corners} $latencies {
 }
 puts $file ""
 puts $file "macro_lo and macro_hi give the earliest and latest macro clock pin against the mean of the registers."
+
+# port registers beyond the bar, farthest first
+puts $file ""
+puts $file "[llength $outside] port register clock pins beyond the bar"
+foreach entry [lrange [lsort -real -decreasing -index 4 $outside] 0 19] {
+  lassign $entry clock corner pin offset
+  puts $file [format "%-8s %-6s %8.1f  %s" $clock $corner $offset $pin]
+}
 close $file
 puts "Clock report: $::env(CLOCK_REPORT)"
