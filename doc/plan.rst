@@ -115,7 +115,7 @@ rst_n and axi_rst_n are each synchronized by two flops in their own domain (``bt
      - clk, axi_clk and tck at their periods
      - scan_en 0, test_mode 0, BIST muxes on the controller
 
-Clock gates are ICGx1_ASAP7_75t_R cells behind the ``btb_clock_gate`` wrapper, with their test enable on scan_en. Every flop of the clk and axi_clk domains is a scan flop, the fill register included. The flow stitches 16 chains (scan_in[15:0] to scan_out[15:0]), ordered after global placement, with a DLLx1 lockup latch wherever a chain passes from one clock to the other. With about 12,800 scan flops the chains hold about 800 flops each, and their lengths differ by at most one flop.
+Clock gates are ICGx1_ASAP7_75t_R cells behind the ``btb_clock_gate`` wrapper, with their test enable on scan_en. Every flop of the clk and axi_clk domains is a scan flop, the fill register included. The flow stitches 16 chains (scan_in[15:0] to scan_out[15:0]), ordered after global placement, with a DLLx1 lockup latch wherever a chain passes from one clock to the other. Each chain starts and ends on a flop that no clock gate drives, because scan_in and scan_out make those flops port registers, which must be clocked near the mean arrival. With about 12,800 scan flops the chains hold about 800 flops each, and their lengths differ by at most one flop.
 
 The macros cannot be scanned, so the logic that drives their inputs is observed by 162 observation flops beside the macros. Each captures the XOR of eight macro input pins at the BIST mux outputs (10 flops per 256x64, 18 per 128x64 and 5 per 64x28). They are clocked through a clock gate enabled by test_mode, so they do not toggle in functional use, and they are kept through synthesis. While scan_en is high, every macro's enables (ce and we, or ren and wen) are forced low, so that shifting leaves the macro contents unchanged and patterns can preload a macro and read it back.
 
@@ -158,6 +158,8 @@ The core is sized so that the synthesized cells and the macros fill the specific
      - 6,917.1
 
 The core needs (7,200 + 6,917) / 0.53 = 26,636 um2, which is 199.9 x 133.3 um at 1.5:1. Rounded to whole rows (0.27 um) and sites (0.054 um), the die is 204.12 x 136.08 um. The core is inset by 2.052 um (38 sites) on the east and west and by 1.35 um (5 rows) on the north and south, which keeps the port pins clear of the first row. It is 200.016 x 133.38 um (3,704 sites by 494 rows, 26,678 um2), and the estimate fills 52.9% of it. Tap cells add about half a point.
+
+At RTL freeze the synthesized cells, with every flop of clk and axi_clk counted as a scan flop, take 7,640.9 um2, so the core needs (7,640.9 + 6,917.1) / 0.53 = 27,468 um2, which is 202.98 x 135.32 um at 1.5:1. Rounded up to whole rows and sites, the core is 203.364 x 135.54 um (3,766 sites by 502 rows, 27,564 um2), which the cells and macros fill to 52.8%. The die adds a margin of 2.16 um on every side for the port pins and is 207.684 x 139.86 um. The macro rows, channels and pin spans keep the rules of the following sections in it. The flow adopts this outline once the IR estimate of its floorplan is within 3%, which it is not yet at the 80 mW of cells assumed below (runs/rtl-freeze.rst).
 
 Macro rows
 ~~~~~~~~~~
@@ -250,6 +252,15 @@ Signals use M1 to M7. Pins use M4 and M6 on the west and east edges and M5 and M
      - 14.4 um, at the band's middle
 
 The fill bus (1,152 wires) crosses each macro row at mid-width, over the conditional pair and the return macro and through the free space beside the return macro. In that 55 um stripe its 576 wires and the routing of the conditional and return channels take about half of the M5 and M7 tracks left by the power straps. In the band the fill bus runs north to south on M5 and M7 and the index fanout east to west on M4 and M6, so they cross without sharing tracks.
+
+Clock trees
+-----------
+
+The clk tree is built from BUFx12 alone, with its wires estimated on M5 (about 19 ohm per um against the platform's default of 51), since the tree is routed from M4 upward. The tree builder treats the 454 clock gates as macro sinks and gives them a branch of their own, and each gated branch is balanced below its gate. The 18 macro clock pins are taken off the clk net before the tree is built. Left on it, they would get the macro branch and be clocked well ahead of the P0 and P1 registers that launch into them and capture from them. After the tree is built, each macro gets a BUFx12 of its own beside its pin edge, driven from the net of the clk leaf buffer nearest to its clock pin, so that it is clocked at the level of the registers around it.
+
+axi_clk has its own short tree. Because paths between clk and axi_clk are timed, a chain of BUFx4 beside the axi_clk port delays that tree until its mean register arrival equals that of clk at the SS corner. A clock gate reached early enough to miss its enable check gets up to four BUFx4 ahead of its clock pin. tck has the stock tree.
+
+Port budgets refer to register clock pins near the mean arrival of clk, so every register behind a port must be clocked within 5% of the period (58.8 ps) or 30 ps of that mean, whichever is larger. The project's clock report (scripts/clock_report.tcl) gives the arrival at every register clock pin, midway between early and late, the worst port register and the macro clock pins against the register mean. Its figures for each run are in the run records.
 
 Timing budgets
 --------------

@@ -2,8 +2,8 @@ Runs
 ====
 
 Every run of the flow that decided something, newest last. Timing is the worst setup slack at SS with 5%
-derates and 35 ps of setup uncertainty, as the flow's own report after placement gives it (estimated
-parasitics, ideal clocks). Area is the standard-cell area without taps, in um2. A dash means the stage was
+derates and 35 ps of setup uncertainty, as the flow's own report at the last stage reached gives it
+(estimated or global-route parasitics, ideal clocks up to placement and propagated clocks after the tree). Area is the standard-cell area without taps, in um2. A dash means the stage was
 not reached.
 
 .. list-table::
@@ -69,3 +69,23 @@ not reached.
      - not routed
      - not read
      - cts-1.rst
+   * - cts-2
+     - abff6fa
+     - clock tree
+     - -4.4
+     - -6.1
+     - 4.1 ps at FF, functional; scan shift -56 ps left
+     - not routed
+     - not routed
+     - 9,208
+     - cts-2.rst
+   * - route-1
+     - abff6fa
+     - global route; detailed route stopped in its second pass
+     - -28.2
+     - -567.2
+     - 5.0 ps at FF, functional
+     - 0
+     - 31,452 after the first detailed-route pass
+     - not read
+     - route-1.rst

@@ -18,28 +18,31 @@ olive, AXI, TAP and MBIST pink.
 
 ## Targets and results
 
-Figures of the trial netlist. Bench figures come from the test command at commit 2c66615; layout
-figures from run place-4 (commit 1f2aa8b, the flow of CI; records in runs/). Placement figures use estimated parasitics
-and ideal clocks, and the IR figure is the project's own estimate on the floorplan, so none of them is
-signed off.
+Bench figures come from the test command at commit 2c66615, placement figures from run place-4 (commit
+1f2aa8b, the flow of CI), and clock-tree and routing figures from runs cts-2 and route-1 (commit abff6fa);
+the records are in runs/. No run has reached a routed database yet, so none of these figures is signed
+off. Placement figures use estimated parasitics and ideal clocks, tree-stage figures estimated parasitics
+with propagated clocks, and the IR figure is the project's own check on the placed database.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock at SS (0.63 V, 100 C) | 1.176 ns, setup slack not negative | -7.1 ps worst setup slack after placement (5% of the period is -59 ps) | place-4 |
+| clock at SS (0.63 V, 100 C) | 1.176 ns, setup slack not negative | -7.1 ps after placement, -4.4 ps after the clock tree, -28.2 ps after global routing | place-4, cts-2, route-1 |
+| clock skew at port registers | within 5% of the period (58.8 ps) or 30 ps of the mean | one register 85.6 ps off at SS, the gated head of chain 3 (since moved to an ungated flop) | cts-2 |
+| macro clock pins | clocked with their registers | -2.4 to 28.3 ps from the register mean at SS | cts-2 |
 | lookups, two threads | at least 1,000 per 1,000 cycles | 1,000 | bench workload |
 | lookups, one thread | at least 1,000 per 1,000 cycles | 1,000 | bench workload |
 | bubbles per taken prediction (x100) | at most 200 | 200 | bench workload |
 | fill lines predecoded | at least 1,000 per 1,000 cycles | 1,000 | bench workload |
 | fetch request to prediction | five cycles | five, checked on every request of the redirect run | bench redirect |
-| instances | about 50,000 | 48,565 placed cells and 14 macros; about 52,200 predicted after routing | place-4 |
+| instances | about 50,000 | 48,565 placed cells and 14 macros after placement, 57,554 after the clock tree with 5,979 hold buffers | place-4, cts-2 |
 | RAS_DEPTH | 12 to 24, nearest the planned size | 12 | place-2 |
-| utilization at RTL freeze | 53% | 51.9% after placement | place-4 |
-| SLVT share | at most 25% of cells | 21.7% | place-4 |
-| static IR drop | at most 3% per rail | 2.82% on VSS, 2.26% on VDD (estimate) | place-4, own IR script |
-| scan chains | 16, lengths within one flop | 693 to 694 flops | place-4 |
+| utilization at RTL freeze | 53% | the frozen RTL's cells with scan flops and its macros (14,558 um2) fill 52.8% of the core fixed at freeze, 203.364 x 135.54 um; the flow still uses the trial core (50.2%), because the floorplan IR estimate of the frozen one reads 3.12% on VDD | runs/rtl-freeze.rst |
+| SLVT share | at most 25% of cells | 21.7% after placement, 18.3% after the clock tree | place-4, cts-2 |
+| static IR drop | at most 3% per rail | 2.06% on VSS, 1.78% on VDD at 1.25 times the workload (estimated parasitics) | own IR check on the placed database that cts-2 started from |
+| scan chains | 16, lengths within one flop | 693 to 694 flops | place-4, cts-2 |
 | constraints by mode | budgets, derates and exceptions of the specification | early sign-off passes sdc (40 of 40), constrained (33 of 33) and exceptions (3 of 3) in all four modes | early run of CI on the placed database |
 | mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30 caught, and the control-logic draw passes | test command |
-| MBIST on the routed netlist | every macro passes | passes on the RTL (bench mbist); no routed netlist yet | bench mbist |
+| MBIST on the routed netlist | every macro passes | passes on the RTL and on the tree-stage netlist (gate simulation of sign-off); no routed netlist yet | bench mbist, cts-2 |
 | coverage | 90% of lines and branches from RTL freeze | 99.1% of lines, 98.8% of branches | test command |
 
 
@@ -54,11 +57,19 @@ requesting thread in bit 555 and the prefetch request carries pf_req_thread, the
 observation flops capture the macro inputs in test mode and scan_en blocks macro writes, and the
 prediction queues hold six entries.
 
-Open: the block is not signed off. A first clock tree missed setup by 170 ps with 218 ps of skew on clk
-(runs/cts-1.rst), and no routing or GDS has been made yet, so every layout, timing, deck and netlist
-check of `signoff` stands in signoff/pending with its best figure. Coverage is
-already measured in CI. The size bar of the locked limits plans 100,000 cells where the requirements plan
-about 50,000 instances; it is listed as pending too.
+Open: the block is not signed off, and the first full pass has not reached a routed database. The flow
+to GDS, `make signoff`, the hand-off views and the own IR check are in the repository, and the clock
+trees are designed (runs/cts-2.rst): the macros are clocked within 30 ps of their registers, axi_clk
+reaches the mean of clk within 17 ps, and setup misses by 4.4 ps after the tree. Global routing had no
+overflow and missed setup by 28.2 ps, but detailed routing took 1 h 47 min for its first pass and was
+stopped in its second (runs/route-1.rst), so no GDS and no whole `signoff run` exist yet. Global routing
+now keeps M2 and M3 freer for the next run, which has not been tried. On the tree-stage netlist sign-off
+proved equivalence and passed structure and crossings. Its rtl check found registers renamed and
+constant bits removed by synthesis, which the RTL now avoids (the check passes on a floorplan netlist of
+the changed RTL), and its gate simulation fails the bench's review-R3 check (see below). The RTL is frozen with its area and outline in runs/rtl-freeze.rst, but the flow
+keeps the trial outline until the IR estimate of the frozen one, 3.12% on VDD, is brought within 3%. Every check of `signoff` that needs the routed level stands in signoff/pending
+with its best figure, as does the size bar of the locked limits, which plans 100,000 cells where the
+requirements plan about 50,000 instances, and the instance count, 57,554 after the tree.
 
 Known weaknesses:
 
@@ -68,10 +79,14 @@ Known weaknesses:
   against the exact table model, because the traffic task resets the exact mode.
 - The reference model does not model MBIST or the TAP, and it compares prediction order, the fixed
   pipeline timing and register reads, not the predecoder's latency or the cycle of each install.
-- The IR figure is an estimate of the project's own script on the floorplan with 80 mW spread over the
-  cells; it leaves 0.18% to the 3% limit on VSS.
-- The instance count is predicted at about 52,200 after routing, about 2,200 above the plan, with
-  RAS_DEPTH already at its floor.
+- The bench's review-R3 check (macro contents survive a scan shift) expects the flops to keep their state
+  through the shift, which holds only in the RTL, so it fails on every scanned netlist. It stays in the
+  bench; a check of the same property on the netlist, through the chains, is still to be written.
+- The IR figure comes from the project's own check on the placed database with estimated parasitics and
+  ideal clocks, so the clock tree's power is missing from it.
+- The clock tree needed 5,979 hold buffers, mostly on scan paths between flops of different branches,
+  which takes the instance count 15% over the plan with RAS_DEPTH already at its floor.
+- Detailed routing needs about 25 GB and took 1 h 47 min for its first pass on 8 threads.
 
 
 ## Layout of the repository
@@ -102,7 +117,32 @@ OpenROAD-flow-scripts. Only SIGNOFF PASS from `signoff` signs the block off.
 | `signoff run signoff/beryl_btb.toml --only lock,design,bench,goals,coverage,mutants,faults --out build/signoff/test` | the test command (`make test`): lock, design, every bench run, the throughput goals, coverage, the mutants and the planted macro fault |
 | `make model` | the reference model against the RTL on three seeds |
 | `make synth`, `make floorplan`, `make place` | the flow up to a placed database in build/flow |
+| `make cts`, `make route`, `make gds` | the flow on from placement to the clock trees, the routed database and the GDS |
+| `make signoff` | the flow to GDS, the whole `signoff run` with `--record` into runs/signoff.csv, and the own checks and own IR check on the final database; it fails if any of them fails |
 | `make own-checks`, `make own-checks-selftest` | scan shift simulation through every chain, four-state reset check and layout figures, and each of them on its bad input |
-| `make ci` | what CI runs (`.ci/run`): the test command, the model, the flow through placement, the layout check and its bad inputs, and `signoff run --early` on the placed database |
+| `make own-ir`, `make own-ir-selftest` | static IR drop from gate-level activity of the workload and MBIST runs at 1.25 times the heavier, and the check on a limit it cannot meet and on a power file that lacks an instance |
+| `make check-power-sources`, `make check-power-sources-test` | the bump feed points of the floorplan against signoff/power_sources.toml, and the check on a changed copy |
+| `make handoff`, `make handoff-check-test` | the integration views in build/handoff, checked against the RTL's ports, and the check on a broken copy |
+| `make ci` | what CI runs (`.ci/run`): the test command, the model, the flow through placement, the layout check and its bad inputs, `signoff run --early` on the placed database and the feed-point check |
 
 build/ should be a link to a folder outside the checkout, so that a fresh checkout starts empty.
+
+## Hand-off views
+
+`make handoff` writes the integration views into build/handoff from the routed database, its GDS and its
+extracted SPEF, and then checks them against the RTL's ports.
+
+| file | contents |
+|---|---|
+| beryl_btb.gds | the final layout; the SRAM macros are empty cells, because the PDK has no layout for them |
+| beryl_btb.lef | abstract with every routing layer obstructed over the block, signal pins on M4 to M7, and VDD and VSS on the M9 straps |
+| beryl_btb.v, beryl_btb_pg.v | the final netlist, without and with supply ports and physical cells |
+| beryl_btb.spef | extracted parasitics |
+| beryl_btb_slow.lib, beryl_btb_fast.lib, beryl_btb_typical.lib | timing model per corner (SS 0.63 V 100 C, FF 0.77 V 0 C, TT 0.70 V 25 C) under the functional constraints |
+| beryl_btb_func.sdc, _shift.sdc, _capture.sdc, _mbist.sdc | the constraints of each mode as timed on the built tree, in ps and fF |
+
+Each timing model is written with only its own corner loaded, because the model generator merges the
+arrivals of every loaded corner. Clock ports carry no driving cell in the models, so that the integrator's
+clock driver is not counted twice. Port delays refer to a register clock pin near the mean clock arrival,
+so they apply only to the delivered netlist. The SRAM timing rests on the typical-only macro view with a
+10% derate, so figures that depend on it are estimates.
