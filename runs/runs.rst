@@ -89,3 +89,13 @@ not reached.
      - 31,452 after the first detailed-route pass
      - not read
      - route-1.rst
+   * - place-5
+     - da25456
+     - detailed placement
+     - +1.9
+     - 0
+     - not timed
+     - 16.7 (567 tiles, 0.61%)
+     - not routed
+     - 7,958
+     - place-5.rst
