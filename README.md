@@ -18,15 +18,15 @@ olive, AXI, TAP and MBIST pink.
 
 ## Targets and results
 
-Bench figures come from the test command at commit 2c66615, placement figures from run place-4 (commit
-1f2aa8b, the flow of CI), and clock-tree and routing figures from runs cts-2 and route-1 (commit abff6fa);
+Bench figures come from the test command in a clean checkout at commit da25456, placement figures from
+runs place-4 (commit 1f2aa8b) and place-5 (commit da25456, the flow of CI), and clock-tree and routing figures from runs cts-2 and route-1 (commit abff6fa);
 the records are in runs/. No run has reached a routed database yet, so none of these figures is signed
 off. Placement figures use estimated parasitics and ideal clocks, tree-stage figures estimated parasitics
 with propagated clocks, and the IR figure is the project's own check on the placed database.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock at SS (0.63 V, 100 C) | 1.176 ns, setup slack not negative | -7.1 ps after placement, -4.4 ps after the clock tree, -28.2 ps after global routing | place-4, cts-2, route-1 |
+| clock at SS (0.63 V, 100 C) | 1.176 ns, setup slack not negative | +1.9 ps after placement of the frozen RTL; on the RTL before it, -7.1 ps after placement, -4.4 ps after the clock tree and -28.2 ps after global routing | place-5; place-4, cts-2, route-1 |
 | clock skew at port registers | within 5% of the period (58.8 ps) or 30 ps of the mean | one register 85.6 ps off at SS, the gated head of chain 3 (since moved to an ungated flop) | cts-2 |
 | macro clock pins | clocked with their registers | -2.4 to 28.3 ps from the register mean at SS | cts-2 |
 | lookups, two threads | at least 1,000 per 1,000 cycles | 1,000 | bench workload |
@@ -41,7 +41,7 @@ with propagated clocks, and the IR figure is the project's own check on the plac
 | static IR drop | at most 3% per rail | 2.06% on VSS, 1.78% on VDD at 1.25 times the workload (estimated parasitics) | own IR check on the placed database that cts-2 started from |
 | scan chains | 16, lengths within one flop | 693 to 694 flops | place-4, cts-2 |
 | constraints by mode | budgets, derates and exceptions of the specification | early sign-off passes sdc (40 of 40), constrained (33 of 33) and exceptions (3 of 3) in all four modes | early run of CI on the placed database |
-| mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30 caught, and the control-logic draw passes | test command |
+| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 caught and 20 of 20 in control logic, with one more of each draw proved equivalent | test command |
 | MBIST on the routed netlist | every macro passes | passes on the RTL and on the tree-stage netlist (gate simulation of sign-off); no routed netlist yet | bench mbist, cts-2 |
 | coverage | 90% of lines and branches from RTL freeze | 99.1% of lines, 98.8% of branches | test command |
 
@@ -73,8 +73,9 @@ requirements plan about 50,000 instances, and the instance count, 57,554 after t
 
 Known weaknesses:
 
-- One mutant survives the bench (`state == IDLE` in the MBIST controller with a bit stuck): it only moves
-  the rise of the MBIST busy bit by one cycle, which the specification leaves free.
+- A mutant of the MBIST controller (`state == IDLE` with a bit stuck), drawn at commit 2c66615, survives the
+  bench: it only moves the rise of the MBIST busy bit by one cycle, which the specification leaves free.
+  The draw of the frozen RTL does not contain it.
 - The third phase of the random run (`+test=mixed`) is checked against the program image only, not
   against the exact table model, because the traffic task resets the exact mode.
 - The reference model does not model MBIST or the TAP, and it compares prediction order, the fixed
