@@ -75,7 +75,7 @@ Known weaknesses:
 
 - A mutant of the MBIST controller (`state == IDLE` with a bit stuck), drawn at commit 2c66615, survives the
   bench: it only moves the rise of the MBIST busy bit by one cycle, which the specification leaves free.
-  The draw of the frozen RTL does not contain it.
+  The draw of the frozen RTL catches all of its mutants.
 - The third phase of the random run (`+test=mixed`) is checked against the program image only, not
   against the exact table model, because the traffic task resets the exact mode.
 - The reference model does not model MBIST or the TAP, and it compares prediction order, the fixed
