@@ -46,7 +46,10 @@ export VT_FAST_FLOPS = u_issue u_select u_target
 export VT_FAST_LIMIT = 0.25
 
 # placement
-export PLACE_DENSITY = 0.62
+# At 0.62 the logic packed into the band between the macro rows, with 95 of 346 bins of 8 um over 60% and
+# most of the corners empty, and the first detailed route spent 1 h 47 min in its first pass. At 0.52 only
+# 6 bins pass 60%, for 5.6 ps of setup at placement.
+export PLACE_DENSITY = 0.52
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/global_place_post.tcl

@@ -38,11 +38,14 @@ ROUTE_ORFS = $(ORFS) CORNERS='slow fast' SKIP_REPORT_METRICS=1
 cts: place
 	$(ROUTE_ORFS) cts
 
+# Detailed routing runs alone and takes most of the run, so routing and finishing get 14 threads.
+ROUTE_CORES = 14
+
 route: cts
-	$(ROUTE_ORFS) route
+	$(ROUTE_ORFS) NUM_CORES=$(ROUTE_CORES) route
 
 gds: route
-	$(ROUTE_ORFS) finish
+	$(ROUTE_ORFS) NUM_CORES=$(ROUTE_CORES) finish
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
