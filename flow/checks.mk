@@ -18,17 +18,24 @@ chain-def:
 	openroad -python -exit scripts/chain_def.py --odb $(OWN_CHECKS_ODB) --out $(OWN_CHECKS_WORK)/beryl_btb_chains.json
 
 # Each check must fail on its bad input, and for the expected reason: a chain with a scan input tied low,
-# a TAP left unreset with TCK stopped, and chains four flops apart.
+# a macro with its enables tied high, a TAP left unreset with TCK stopped, and chains four flops apart.
 own-checks-selftest:
 	mkdir -p $(SELFTEST_WORK)
 	openroad -python -exit tests/cases/scan_fault.py --odb $(OWN_CHECKS_ODB) --fault stuck \
 		--out $(SELFTEST_WORK)/stuck.odb
 	openroad -python -exit tests/cases/scan_fault.py --odb $(OWN_CHECKS_ODB) --fault lengths \
 		--out $(SELFTEST_WORK)/lengths.odb
+	openroad -python -exit tests/cases/scan_fault.py --odb $(OWN_CHECKS_ODB) --fault macro_write \
+		--out $(SELFTEST_WORK)/macro_write.odb
 	if python3 scripts/scan_shift_sim.py --odb $(SELFTEST_WORK)/stuck.odb --chains $(OWN_CHECKS_CHAINS) \
 		--work $(SELFTEST_WORK)/shift > $(SELFTEST_WORK)/shift.log 2>&1; then \
 		echo "scan shift passed a chain with a stuck scan input"; exit 1; fi
 	grep "FAIL 1 of 16 chains do not shift as listed" $(SELFTEST_WORK)/shift.log
+	if python3 scripts/scan_shift_sim.py --odb $(SELFTEST_WORK)/macro_write.odb --chains $(OWN_CHECKS_CHAINS) \
+		--work $(SELFTEST_WORK)/macro > $(SELFTEST_WORK)/macro.log 2>&1; then \
+		echo "scan shift passed a macro that writes during shift"; exit 1; fi
+	grep "FAIL macro contents changed during scan shift in 1 of 14 macros" $(SELFTEST_WORK)/macro.log
+	grep "FAIL macro enables not low at a clock edge during scan shift in 1 of 14 macros" $(SELFTEST_WORK)/macro.log
 	if python3 scripts/reset_xcheck.py --plusarg no_trst --work $(SELFTEST_WORK)/reset \
 		> $(SELFTEST_WORK)/reset.log 2>&1; then \
 		echo "reset X check passed an unreset TAP"; exit 1; fi

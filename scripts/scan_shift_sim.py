@@ -14,8 +14,11 @@ import sys
 REPOSITORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
 MACRO_MODELS = ["tb/macros/fakeram_256x64.v", "tb/macros/fakeregfile_128x64.v", "tb/macros/fakeram7_64x28.v"]
 CHAINS = 16
+MACROS = 14
 PERIOD_NS = 10
 STATE_SNAPSHOTS = 8
+MACRO_LINES = {"WORD": r"WORD (\d+) (\d+) ([0-9a-fxz]+)$", "EDGES": r"EDGES (\d+) (\w+) (\d+) (\d+)$",
+               "ENABLE": r"ENABLE (\d+) (\w+) (\d+) (.+)$"}
 FLAVORS = ("R", "L", "SL")
 SEQUENTIAL = re.compile(r"(DFF|SDF|DHL|DLL)")
 
@@ -106,6 +109,56 @@ def macro_models():
         if not os.path.isfile(path):
             fail(f"macro model {path} is missing")
     return paths
+
+
+def macro_model(path):
+    """Master name, memory array and the enable inputs of each clock, read from a behavioural model."""
+    with open(path) as source:
+        text = source.read()
+    module = re.search(r"^\s*module\s+(\w+)", text, re.M)
+    memory = re.search(r"^\s*reg\s+\[(\d+):(\d+)\]\s+mem\s*\[(\d+):(\d+)\]\s*;", text, re.M)
+    if not module or not memory:
+        fail(f"cannot find the module and its mem array in {path}")
+    single_bit = set(re.findall(r"^\s*input\s+(?:wire\s+)?(\w+)\s*[,)]?\s*$", text, re.M))
+
+    # every if on a one-bit input inside a clocked block is taken as an enable of that clock
+    enables = {}
+    for block in re.split(r"\balways\s*@\s*\(\s*posedge\s+", text)[1:]:
+        clock = re.match(r"\w+", block).group(0)
+        body = re.split(r"\b(?:always|endmodule)\b", block)[0]
+        for pin in re.findall(r"\bif\s*\(\s*(\w+)\s*\)", body):
+            if pin in single_bit and pin not in enables.get(clock, []):
+                enables.setdefault(clock, []).append(pin)
+    if not enables:
+        fail(f"no enable inputs found in the clocked blocks of {path}")
+
+    high, low, first, last = (int(group) for group in memory.groups())
+    return {"master": module.group(1), "width": abs(high - low) + 1, "base": min(first, last),
+            "words": abs(last - first) + 1, "enables": enables}
+
+
+def macro_instances(netlist, models):
+    """Instances of the modelled masters in the netlist, in netlist order."""
+    masters = "|".join(re.escape(model["master"]) for model in models.values())
+    with open(netlist) as source:
+        found = re.findall(rf"^\s*({masters})\s+(\\\S+\s|\w+)\s*\(", source.read(), re.M)
+    instances = [{"instance": name.strip().lstrip("\\"), **models[master]} for master, name in found]
+    if len(instances) != MACROS:
+        fail(f"found {len(instances)} instances of {', '.join(models)} in {netlist}, expected {MACROS}")
+    return instances
+
+
+def write_macro_patterns(work, macros, seed):
+    """One random file per macro for $readmemh, and the words it holds."""
+    patterns = []
+    for index, macro in enumerate(macros):
+        generator = random.Random(seed * 1000 + 500 + index)
+        words = [generator.getrandbits(macro["width"]) for _ in range(macro["words"])]
+        digits = (macro["width"] + 3) // 4
+        with open(os.path.join(work, f"macro_{index}.mem"), "w") as out:
+            out.write("".join(f"{word:0{digits}x}\n" for word in words))
+        patterns.append(words)
+    return patterns
 
 
 def write_netlist(odb, work, timeout):
@@ -215,7 +268,7 @@ def escaped(name):
     return f"\\{name} "
 
 
-def write_testbench(work, ports, chains, sequences, snapshots, cycles):
+def write_testbench(work, ports, chains, sequences, snapshots, cycles, macros):
     with open(os.path.join(work, "scan_in.mem"), "w") as out:
         for cycle in range(cycles):
             bits = [sequence[cycle] if cycle < len(sequence) else 0 for sequence in sequences]
@@ -244,10 +297,33 @@ def write_testbench(work, ports, chains, sequences, snapshots, cycles):
         references = [f"dut.{escaped(flop)}.QN" for flop in reversed(chain["flops"])]
         lines.append(f"  wire [{chain['length'] - 1}:0] state_{chain['chain']} = {{{', '.join(references)}}};")
 
+    # macro enables at every clock edge
+    lines.append("  integer word;")
+    counters = []
+    for index, macro in enumerate(macros):
+        instance = f"dut.{escaped(macro['instance'])}"
+        for clock, pins in macro["enables"].items():
+            edges, enabled = f"edges_{index}_{clock}", f"enabled_{index}_{clock}"
+            counters.append((index, clock, edges, enabled))
+            values = " ".join(f"{pin}=%b" for pin in pins)
+            lines += [f"  integer {edges} = 0;",
+                      f"  integer {enabled} = 0;",
+                      f"  always @(posedge {instance}.{clock}) begin",
+                      f"    {edges} = {edges} + 1;",
+                      "    if (" + " || ".join(f"{instance}.{pin} !== 1'b0" for pin in pins) + ") begin",
+                      f"      if ({enabled} == 0)",
+                      f'        $display("ENABLE {index} {clock} %0d {values}", cycle, '
+                      + ", ".join(f"{instance}.{pin}" for pin in pins) + ");",
+                      f"      {enabled} = {enabled} + 1;",
+                      "    end",
+                      "  end"]
+
     # both scan clocks in phase at the shift rate, inputs 1 ns after the rising edge
     lines += [f"  always #{PERIOD_NS / 2} clock = ~clock;",
               "  initial begin",
               '    $readmemb("scan_in.mem", pattern);',
+              *(f'    $readmemh("macro_{index}.mem", dut.{escaped(macro["instance"])}.mem);'
+                for index, macro in enumerate(macros)),
               "    scan_in = pattern[0];",
               f"    for (cycle = 1; cycle <= {cycles}; cycle = cycle + 1) begin",
               "      @(posedge clock);",
@@ -258,8 +334,14 @@ def write_testbench(work, ports, chains, sequences, snapshots, cycles):
         lines.append(f'        $display("STATE %0d {chain["chain"]} %b", cycle, state_{chain["chain"]});')
     lines += ["      end",
               f"      if (cycle < {cycles}) scan_in = pattern[cycle];",
-              "    end",
-              '    $display("SHIFT END");',
+              "    end"]
+    for index, macro in enumerate(macros):
+        lines += [f"    for (word = 0; word < {macro['words']}; word = word + 1)",
+                  f'      $display("WORD {index} %0d %h", word, '
+                  f"dut.{escaped(macro['instance'])}.mem[word + {macro['base']}]);"]
+    lines += [f'    $display("EDGES {index} {clock} %0d %0d", {edges}, {enabled});'
+              for index, clock, edges, enabled in counters]
+    lines += ['    $display("SHIFT END");',
               "    $finish;",
               "  end",
               "endmodule"]
@@ -330,6 +412,69 @@ def check(output, chains, sequences, snapshots, cycles):
     return failed
 
 
+def check_macros(output, macros, patterns):
+    words = {}
+    edges = {}
+    enables = {}
+    for line in output.splitlines():
+        kind = line.split(" ", 1)[0]
+        if kind not in MACRO_LINES:
+            continue
+        match = re.match(MACRO_LINES[kind], line, re.I)
+        if not match:
+            fail(f"cannot read simulator line '{line[:120]}'")
+        index, field = int(match.group(1)), match.group(2)
+        if kind == "WORD":
+            words[(index, int(field))] = match.group(3)
+        elif kind == "EDGES":
+            edges[(index, field)] = (int(match.group(3)), int(match.group(4)))
+        else:
+            enables.setdefault(index, []).append(
+                (int(match.group(3)), f"{match.group(4)} at edge {match.group(3)} of {field}"))
+
+    changed_macros = 0
+    enabled_macros = 0
+    width = max(len(macro["instance"]) for macro in macros)
+    print(f"{'macro':<{width}} {'master':<18} {'words':>5} {'changed':>7} {'unknown':>7} {'clock edges':>11} "
+          f"{'enabled':>7}  first difference")
+    for index, (macro, pattern) in enumerate(zip(macros, patterns)):
+        digits = (macro["width"] + 3) // 4
+        changed = 0
+        unknown = 0
+        differences = []
+        for word, loaded in enumerate(pattern):
+            seen = words.get((index, word))
+            if seen is None:
+                fail(f"word {word} of {macro['instance']} was not read back")
+            if re.search(r"[xz]", seen, re.I):
+                unknown += 1
+            elif int(seen, 16) != loaded:
+                changed += 1
+            else:
+                continue
+            differences.append(f"word {word} is {seen}, loaded {loaded:0{digits}x}")
+
+        counts = []
+        enabled = 0
+        for clock in macro["enables"]:
+            if (index, clock) not in edges:
+                fail(f"no edge count for {clock} of {macro['instance']}")
+            if edges[(index, clock)][0] == 0:
+                fail(f"{clock} of {macro['instance']} saw no rising edge during the shift")
+            counts.append(str(edges[(index, clock)][0]))
+            enabled += edges[(index, clock)][1]
+        if enabled:
+            if index not in enables:
+                fail(f"{macro['instance']} counts {enabled} enabled edges and shows none")
+            differences.append(min(enables[index])[1])
+
+        changed_macros += bool(changed or unknown)
+        enabled_macros += bool(enabled)
+        print(f"{macro['instance']:<{width}} {macro['master']:<18} {macro['words']:>5} {changed:>7} {unknown:>7} "
+              f"{'/'.join(counts):>11} {enabled:>7}  {differences[0] if differences else '-'}")
+    return changed_macros, enabled_macros
+
+
 def main():
     parser = argparse.ArgumentParser()
     source = parser.add_mutually_exclusive_group(required=True)
@@ -357,7 +502,10 @@ def main():
     print(f"scan shift: {len(chains)} chains of {min(lengths)} to {max(lengths)} flops, {lockups} lockup latches")
     sequences, snapshots, cycles = shift_patterns(chains, args.seed)
     ports = top_ports(netlist, "beryl_btb")
-    testbench = write_testbench(args.work, ports, chains, sequences, snapshots, cycles)
+    models = {model["master"]: model for model in map(macro_model, macro_models())}
+    macros = macro_instances(netlist, models)
+    patterns = write_macro_patterns(args.work, macros, args.seed)
+    testbench = write_testbench(args.work, ports, chains, sequences, snapshots, cycles, macros)
     library = cell_library(args.work)
 
     simulation = os.path.abspath(os.path.join(args.work, "scan_shift.vvp"))
@@ -365,11 +513,25 @@ def main():
               *macro_models()], os.path.join(args.work, "iverilog.log"), args.timeout)
     output = run_tool(["vvp", "-n", simulation], os.path.join(args.work, "vvp.log"), args.timeout, cwd=args.work)
 
-    failed = check(output, chains, sequences, snapshots, cycles)
+    # the chain check rejects lines it does not know, so the macro lines are taken out first
+    chain_output = "\n".join(line for line in output.splitlines() if line.split(" ", 1)[0] not in MACRO_LINES)
+    failed = check(chain_output, chains, sequences, snapshots, cycles)
+    changed, enabled = check_macros(output, macros, patterns)
+
+    failures = []
     if failed:
-        fail(f"{failed} of {len(chains)} chains do not shift as listed")
+        failures.append(f"{failed} of {len(chains)} chains do not shift as listed")
+    if changed:
+        failures.append(f"macro contents changed during scan shift in {changed} of {len(macros)} macros")
+    if enabled:
+        failures.append(f"macro enables not low at a clock edge during scan shift in {enabled} of {len(macros)} "
+                        "macros")
+    for message in failures[:-1]:
+        print(f"{os.path.basename(sys.argv[0])}: FAIL {message}")
+    if failures:
+        fail(failures[-1])
     print(f"scan shift: PASS, {cycles} shift cycles through {len(chains)} chains, "
-          f"{STATE_SNAPSHOTS} snapshots of every flop")
+          f"{STATE_SNAPSHOTS} snapshots of every flop, {len(macros)} macros unchanged with enables low")
 
 
 if __name__ == "__main__":

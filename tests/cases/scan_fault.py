@@ -1,6 +1,8 @@
 """Breaks a copy of a placed beryl_btb database for the scan checks, run with openroad -python. The fault
 'stuck' ties the scan input of the middle flop of chain 5 low. The fault 'lengths' moves two flops from the
-middle of chain 7 to the end of chain 8, so the chains differ by four flops and still shift."""
+middle of chain 7 to the end of chain 8, so the chains differ by four flops and still shift. The fault
+'macro_write' drives the write and chip enables of one 256x64 macro from a new tie-high cell, so the macro
+writes at every clock edge of a scan shift."""
 
 import argparse
 import os
@@ -38,7 +40,7 @@ def port_feed(block, chain):
 parser = argparse.ArgumentParser()
 parser.add_argument("--odb", required=True)
 parser.add_argument("--out", required=True)
-parser.add_argument("--fault", required=True, choices=["stuck", "lengths"])
+parser.add_argument("--fault", required=True, choices=["stuck", "lengths", "macro_write"])
 args = parser.parse_args()
 
 db = odb.dbDatabase.create()
@@ -52,6 +54,17 @@ if args.fault == "stuck":
     low = next(iterm for iterm in tie.getITerms() if iterm.isOutputSignal()).getNet()
     reconnect(victim.findITerm("SI"), low)
     print(f"scan fault: SI of {chain_def.netlist_name(victim)} in chain 5 tied low")
+elif args.fault == "macro_write":
+    macro = min((inst for inst in block.getInsts() if inst.getMaster().getName() == "fakeram_256x64"),
+                key=lambda inst: inst.getName())
+    master = next(master for library in db.getLibs() for master in library.getMasters()
+                  if master.getName().startswith("TIEHI"))
+    tie = odb.dbInst.create(block, master, "scan_fault_tie_high")
+    high = odb.dbNet.create(block, "scan_fault_high")
+    next(iterm for iterm in tie.getITerms() if iterm.isOutputSignal()).connect(high)
+    for pin in ("we_in", "ce_in"):
+        reconnect(macro.findITerm(pin), high)
+    print(f"scan fault: we_in and ce_in of {chain_def.netlist_name(macro)} tied high")
 else:
     seven = chain_flops(block, 7)
     eight = chain_flops(block, 8)
