@@ -189,10 +189,45 @@ puts "Clock tree: $kept nets into the macros kept free of repair"
 # A gate is clocked a whole subtree ahead of the registers that launch its enable, so its check loses that
 # subtree's delay. Where an enable is short, the gate's clock pin is delayed by the shortfall, up to four
 # buffers. Its registers move with it, and the repair below takes up their paths.
+# A gate that clocks port registers is left where it is, because the delay would take those registers
+# beyond the port skew bar (route-2: 112 output registers of the prediction port 70 ps late).
+source scripts/port_registers.tcl
+
+proc clocks_port_register { gate port_pins } {
+  set nets [list [output_net $gate]]
+  while { [llength $nets] > 0 } {
+    set nets [lassign $nets net]
+    if { $net == "NULL" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set load [$iterm getInst]
+      if { [buffer_like $load] } {
+        lappend nets [output_net $load]
+      } else {
+        set pin [sta::find_pin "[$load getName]/[[$iterm getMTerm] getName]"]
+        if { $pin != "NULL" && [dict exists $port_pins [get_full_name $pin]] } {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 estimate_parasitics -placement
+set port_pins [port_register_pins]
 set delayed 0
+set kept_gates 0
 foreach inst [$block getInsts] {
   if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  if { [clocks_port_register $inst $port_pins] } {
+    incr kept_gates
     continue
   }
   set enable [sta::find_pin "[$inst getName]/ENA"]
@@ -202,20 +237,19 @@ foreach inst [$block getInsts] {
     insert_buffer -load_pins $clock_pin -buffer_cell $::env(CLOCK_DELAY_CELL) -buffer_name $name -net_name $name
   }
 }
-puts "Clock tree: $delayed delay buffers ahead of clock gates"
+puts "Clock tree: $delayed delay buffers ahead of clock gates, $kept_gates gates of port registers left undelayed"
 detailed_placement
 
 # timing repair on the built tree
-# Thousands of scan paths between neighbouring flops need hold delay. The kit's delay cells give more delay
-# per cell than buffers, so they are freed for this repair alone. Setup is repaired with a margin here,
+# Hold is repaired with buffers. The kit's delay cells give more delay per cell, but they are among the
+# fractional-drive cells that the platform bars for their pin access, and with 5,963 of them the first pass
+# of detailed routing took 13 CPU hours (runs/route-2.rst). Setup is repaired with a margin here,
 # where a repair step is cheap, because global routing reads the same paths some 40 ps slower.
 # Each setup pass at two corners takes seconds on this block, so the margin is sought on the worst share of
 # the violating endpoints alone, and global routing repairs the rest.
 estimate_parasitics -placement
 set ::env(TNS_END_PERCENT) $::env(CTS_TNS_END_PERCENT)
-unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing_helper -setup_margin $::env(CTS_SETUP_MARGIN)
-set_dont_use $::env(DONT_USE_CELLS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -39,27 +39,31 @@ proc clock_root { iterm } {
   return ""
 }
 
-# a clock gate between the clock port and this flop
-proc gated { inst } {
+# the clock gate between the clock port and this flop, or "" for a flop of the free tree
+proc clock_gate_of { inst } {
   set iterm [$inst findITerm CLK]
   for { set depth 0 } { $depth < 32 } { incr depth } {
     set net [$iterm getNet]
     if { $net == "NULL" } {
-      return 0
+      return ""
     }
     lassign [driver_of $net] kind driver
     if { $kind != "cell" } {
-      return 0
+      return ""
     }
     set source [$driver getInst]
     set master [[$source getMaster] getName]
     if { [string match ICG* $master] } {
-      return 1
+      return [$source getName]
     }
     if { ![regexp {^(BUF|HB|INV|CKINV)} $master] } {
-      return 0
+      return ""
     }
     set iterm [$source findITerm A]
   }
-  return 0
+  return ""
+}
+
+proc gated { inst } {
+  return [expr { [clock_gate_of $inst] != "" }]
 }

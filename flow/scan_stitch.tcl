@@ -38,7 +38,11 @@ proc port_feed { bterm } {
   return $feed
 }
 
-# scan flops in serpentine order, 10 um bands from south to north, the axi_clk flops last
+# scan flops in serpentine order, 10 um bands from south to north
+# Flops behind one clock gate are clocked a subtree later than the free tree, so a chain that steps
+# between the two at random needs a hold buffer at every step. Each chain therefore runs through a share
+# of the free flops, then through whole clock-gate groups, then back onto free flops, and the axi_clk
+# flops come last.
 set flops {clk {} axi_clk {}}
 foreach inst [$block getInsts] {
   if { ![string match SDFH* [[$inst getMaster] getName]] } {
@@ -51,15 +55,50 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set band [expr { $y / $bin }]
   set key [expr { $band % 2 == 0 ? $x : -$x }]
-  dict lappend flops $domain [list $band $key $inst $domain]
+  dict lappend flops $domain [list $band $key $inst $domain [clock_gate_of $inst]]
 }
-set order {}
-foreach domain {clk axi_clk} {
-  lappend order {*}[lsort -integer -index 0 [lsort -integer -index 1 [dict get $flops $domain]]]
+set free {}
+set groups [dict create]
+foreach member [lsort -integer -index 0 [lsort -integer -index 1 [dict get $flops clk]]] {
+  set gate [lindex $member 4]
+  if { $gate == "" } {
+    lappend free $member
+  } else {
+    dict lappend groups $gate $member
+  }
 }
-set total [llength $order]
+set grouped {}
+dict for {gate members} $groups {
+  lappend grouped {*}$members
+}
+set tail [lsort -integer -index 0 [lsort -integer -index 1 [dict get $flops axi_clk]]]
+set total [expr { [llength $free] + [llength $grouped] + [llength $tail] }]
 if { $total < $chains } {
   utl::error FLW 172 "$total scan flops for $chains chains"
+}
+
+set order {}
+set free_start 0
+set grouped_start 0
+set clk_total [expr { $total - [llength $tail] }]
+set clk_done 0
+for { set chain 0 } { $chain < $chains } { incr chain } {
+  set length [expr { $total / $chains + ($chain < $total % $chains ? 1 : 0) }]
+  set clk_length [expr { $chain == $chains - 1 ? $length - [llength $tail] : $length }]
+  set free_end [expr { ($clk_done + $clk_length) * [llength $free] / $clk_total }]
+  set free_count [expr { $free_end - $free_start }]
+  set grouped_count [expr { $clk_length - $free_count }]
+  set head [expr { $free_count / 2 }]
+  lappend order {*}[lrange $free $free_start [expr { $free_start + $head - 1 }]]
+  lappend order {*}[lrange $grouped $grouped_start [expr { $grouped_start + $grouped_count - 1 }]]
+  lappend order {*}[lrange $free [expr { $free_start + $head }] [expr { $free_end - 1 }]]
+  set free_start $free_end
+  incr grouped_start $grouped_count
+  incr clk_done $clk_length
+}
+lappend order {*}$tail
+if { [llength $order] != $total || $free_start != [llength $free] || $grouped_start != [llength $grouped] } {
+  utl::error FLW 175 "scan order holds [llength $order] of $total flops"
 }
 
 # chains of equal length

@@ -99,3 +99,13 @@ not reached.
      - not routed
      - 7,958
      - place-5.rst
+   * - route-2
+     - 520b3ec
+     - global route; detailed route stopped in its second pass
+     - -41.9
+     - -633.1
+     - 5.0 ps at FF, functional
+     - 0
+     - 21,551 after the first detailed-route pass
+     - not read
+     - route-2.rst
