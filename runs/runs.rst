@@ -109,3 +109,13 @@ not reached.
      - 21,551 after the first detailed-route pass
      - not read
      - route-2.rst
+   * - cts-3
+     - 7260fcf
+     - global route
+     - -16.1
+     - -82.8
+     - 5.0 ps at FF, functional
+     - 0
+     - not routed
+     - not read
+     - cts-3.rst

@@ -10,39 +10,40 @@ stacks, an AXI4-Lite control port, an IEEE 1149.1 TAP and a March C- memory BIST
 
 ![placement](doc/images/placement.png)
 
-Placement of run place-4 (commit 1f2aa8b, as CI builds it), 213 x 143 um. The two macro rows (dark) face their pin
-channels, and standard cells are coloured by unit: issue and P0 red, P2 select orange, P3 target yellow,
-prediction queues purple, return stacks violet, NRU bits blue, predecoder light green, fill register dark
-green (the band across the middle), install queue and engine teal, update unit dark blue, prefetch queue
-olive, AXI, TAP and MBIST pink.
+Placement of the frozen RTL with the flow of commit 7260fcf (run cts-3, as CI builds it), 213 x 143 um.
+The two macro rows (dark) face their pin channels, and standard cells are coloured by unit: issue and P0
+red, P2 select orange, P3 target yellow, prediction queues purple, return stacks violet, NRU bits blue,
+predecoder light green, fill register dark green (the band across the middle), install queue and engine
+teal, update unit dark blue, prefetch queue olive, AXI, TAP and MBIST pink.
 
 ## Targets and results
 
 Bench figures come from the test command in a clean checkout at commit da25456, placement figures from
-runs place-4 (commit 1f2aa8b) and place-5 (commit da25456, the flow of CI), and clock-tree and routing figures from runs cts-2 and route-1 (commit abff6fa);
-the records are in runs/. No run has reached a routed database yet, so none of these figures is signed
-off. Placement figures use estimated parasitics and ideal clocks, tree-stage figures estimated parasitics
-with propagated clocks, and the IR figure is the project's own check on the placed database.
+runs place-5 (commit da25456) and cts-3 (commit 7260fcf, the flow of CI), and tree and routing figures
+from runs route-2 (commit 520b3ec) and cts-3; the records are in runs/. No run has reached a routed
+database yet, so none of these figures is signed off. Placement figures use estimated parasitics and
+ideal clocks, tree-stage figures estimated parasitics with propagated clocks, global-route figures
+global-route parasitics, and the IR figure is the project's own check on the placed database of cts-2.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock at SS (0.63 V, 100 C) | 1.176 ns, setup slack not negative | +1.9 ps after placement of the frozen RTL; on the RTL before it, -7.1 ps after placement, -4.4 ps after the clock tree and -28.2 ps after global routing | place-5; place-4, cts-2, route-1 |
-| clock skew at port registers | within 5% of the period (58.8 ps) or 30 ps of the mean | one register 85.6 ps off at SS, the gated head of chain 3 (since moved to an ungated flop) | cts-2 |
-| macro clock pins | clocked with their registers | -2.4 to 28.3 ps from the register mean at SS | cts-2 |
+| clock at SS (0.63 V, 100 C) | 1.176 ns, setup slack not negative | -5.2 ps after placement, -13.9 ps after the clock tree and -16.1 ps after global routing, at three clock-gate enables (cts-3); route-2 read -41.9 ps after global routing | cts-3, route-2 |
+| clock skew at port registers | within 5% of the period (58.8 ps) or 30 ps of the mean | every port register within 24.3 ps of the clk mean at SS (cts-3); in route-2, 112 prediction port registers up to 69.8 ps off, behind a delayed clock gate | cts-3, route-2 |
+| macro clock pins | clocked with their registers | 4.7 to 26.6 ps from the register mean at SS | cts-3 |
 | lookups, two threads | at least 1,000 per 1,000 cycles | 1,000 | bench workload |
 | lookups, one thread | at least 1,000 per 1,000 cycles | 1,000 | bench workload |
 | bubbles per taken prediction (x100) | at most 200 | 200 | bench workload |
 | fill lines predecoded | at least 1,000 per 1,000 cycles | 1,000 | bench workload |
 | fetch request to prediction | five cycles | five, checked on every request of the redirect run | bench redirect |
-| instances | about 50,000 | 48,565 placed cells and 14 macros after placement, 57,554 after the clock tree with 5,979 hold buffers | place-4, cts-2 |
+| instances | about 50,000 | 48,415 placed cells and 14 macros after placement, 54,535 after the clock tree with 3,111 hold buffers (cts-3); 57,569 after global routing in route-2, with 6,194 hold buffers | cts-3, route-2 |
 | RAS_DEPTH | 12 to 24, nearest the planned size | 12 | place-2 |
 | utilization at RTL freeze | 53% | the frozen RTL's cells with scan flops and its macros (14,558 um2) fill 52.8% of the core fixed at freeze, 203.364 x 135.54 um; the flow still uses the trial core (50.2%), because the floorplan IR estimate of the frozen one reads 3.12% on VDD | runs/rtl-freeze.rst |
-| SLVT share | at most 25% of cells | 21.7% after placement, 18.3% after the clock tree | place-4, cts-2 |
+| SLVT share | at most 25% of cells | 19.2% after the clock tree | cts-3 |
 | static IR drop | at most 3% per rail | 2.06% on VSS, 1.78% on VDD at 1.25 times the workload (estimated parasitics) | own IR check on the placed database that cts-2 started from |
-| scan chains | 16, lengths within one flop | 693 to 694 flops | place-4, cts-2 |
+| scan chains | 16, lengths within one flop | 693 to 694 flops, 486 steps between clock branches; the scan shift simulation of the placed netlist passes every chain and leaves the 14 macros unchanged | cts-3 |
 | constraints by mode | budgets, derates and exceptions of the specification | early sign-off passes sdc (40 of 40), constrained (33 of 33) and exceptions (3 of 3) in all four modes | early run of CI on the placed database |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 caught and 20 of 20 in control logic, with one more of each draw proved equivalent | test command |
-| MBIST on the routed netlist | every macro passes | passes on the RTL and on the tree-stage netlist (gate simulation of sign-off); no routed netlist yet | bench mbist, cts-2 |
+| MBIST on the routed netlist | every macro passes | passes on the RTL and on the tree-stage netlist of cts-2 (gate simulation of sign-off); no routed netlist yet | bench mbist, cts-2 |
 | coverage | 90% of lines and branches from RTL freeze | 99.1% of lines, 98.8% of branches | test command |
 
 
@@ -57,19 +58,21 @@ requesting thread in bit 555 and the prefetch request carries pf_req_thread, the
 observation flops capture the macro inputs in test mode and scan_en blocks macro writes, and the
 prediction queues hold six entries.
 
-Open: the block is not signed off, and the first full pass has not reached a routed database. The flow
-to GDS, `make signoff`, the hand-off views and the own IR check are in the repository, and the clock
-trees are designed (runs/cts-2.rst): the macros are clocked within 30 ps of their registers, axi_clk
-reaches the mean of clk within 17 ps, and setup misses by 4.4 ps after the tree. Global routing had no
-overflow and missed setup by 28.2 ps, but detailed routing took 1 h 47 min for its first pass and was
-stopped in its second (runs/route-1.rst), so no GDS and no whole `signoff run` exist yet. Global routing
-now keeps M2 and M3 freer for the next run, which has not been tried. On the tree-stage netlist sign-off
-proved equivalence and passed structure and crossings. Its rtl check found registers renamed and
-constant bits removed by synthesis, which the RTL now avoids (the check passes on a floorplan netlist of
-the changed RTL), and its gate simulation fails the bench's review-R3 check (see below). The RTL is frozen with its area and outline in runs/rtl-freeze.rst, but the flow
-keeps the trial outline until the IR estimate of the frozen one, 3.12% on VDD, is brought within 3%. Every check of `signoff` that needs the routed level stands in signoff/pending
-with its best figure, as does the size bar of the locked limits, which plans 100,000 cells where the
-requirements plan about 50,000 instances, and the instance count, 57,554 after the tree.
+Open: the block is not signed off, and no pass has reached a routed database, so no GDS and no whole
+`signoff run` exist yet. The flow to GDS, `make signoff`, the hand-off views and the own IR check are in
+the repository. route-2 took the frozen RTL through the clock trees and global routing without overflow
+(-41.9 ps at SS), but the first pass of detailed routing took 13 CPU hours and the run was stopped in the
+second (runs/route-2.rst). Its hold repair had placed 5,963 of the platform's barred HB4xp67 delay cells,
+because the chains stepped between clock branches 7,786 times. The flow now stitches the chains by
+clock-gate group and repairs hold with buffers, and leaves undelayed the clock gates of port registers:
+in cts-3 (runs/cts-3.rst) the tree needed 3,111 buffers and no delay cell, missed setup by 13.9 ps, and
+kept every port register within 24.3 ps of the clk mean, and global routing had no overflow and missed
+setup by 16.1 ps. Detailed routing of that database has not been run. On the tree-stage netlist of cts-2, sign-off proved equivalence and passed structure and crossings,
+and its gate simulation fails only the bench's review-R3 check (see below). The RTL is frozen with its
+area and outline in runs/rtl-freeze.rst, but the flow keeps the trial outline until the IR estimate of
+the frozen one, 3.12% on VDD, is brought within 3%. Every check of `signoff` that needs the routed level
+stands in signoff/pending with its best figure, as do the size bar of the locked limits, which plans
+100,000 cells where the requirements plan about 50,000 instances, and the instance count.
 
 Known weaknesses:
 
@@ -82,12 +85,15 @@ Known weaknesses:
   pipeline timing and register reads, not the predecoder's latency or the cycle of each install.
 - The bench's review-R3 check (macro contents survive a scan shift) expects the flops to keep their state
   through the shift, which holds only in the RTL, so it fails on every scanned netlist. It stays in the
-  bench; a check of the same property on the netlist, through the chains, is still to be written.
+  bench. The project's scan shift simulation checks the property on the netlist instead: it loads every
+  macro, shifts all chains and compares every word, and counts enabled macro clock edges (passing on the
+  placed database of cts-3, failing on a copy with one macro's enables tied high).
 - The IR figure comes from the project's own check on the placed database with estimated parasitics and
   ideal clocks, so the clock tree's power is missing from it.
-- The clock tree needed 5,979 hold buffers, mostly on scan paths between flops of different branches,
-  which takes the instance count 15% over the plan with RAS_DEPTH already at its floor.
-- Detailed routing needs about 25 GB and took 1 h 47 min for its first pass on 8 threads.
+- The clock tree of cts-3 needed 3,111 hold buffers, which takes the instance count 9% over the plan with
+  RAS_DEPTH already at its floor.
+- Detailed routing needed up to 30 GB, and its first pass 13 CPU hours, with the HB delay cells in the
+  database. How much faster it is without them is not known until the next run.
 
 
 ## Layout of the repository
