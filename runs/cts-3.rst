@@ -132,8 +132,30 @@ Global routing
 
 The worst paths now end at three clock-gate enables (_67640_/ENA -16.1 ps, _67649_/ENA -13.5 ps,
 _67647_/ENA -12.4 ps), and the macro address pins meet their 1,121 ps with 0.3 ps to spare. Pin access
-took a quarter less time, the first sign that the router's work fell with the delay cells gone; the
-detailed route itself is the next run.
+took a quarter less time.
 
-Not done in this run: detailed routing, filler insertion, extraction, the GDS and every check on a routed
-database.
+Detailed routing of this database was started on 7 threads beside other work and stopped at 30% of its
+first pass, to compare the router's work with route-2 at the same point:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-2 (14 threads)
+     - cts-3 (7 threads)
+   * - pin access of the detailed router, CPU time
+     - 60 min
+     - 45 min
+   * - first pass at 30%, elapsed
+     - 10.1 min
+     - 13.3 min
+   * - first pass at 30%, violations
+     - 4,799
+     - 5,071
+
+At 30% the router had spent about 93 CPU minutes here against about 142 in route-2 (threads times
+elapsed time, both runs loaded). That is a third less work, not the several times less that a normal pass
+would take, so the delay cells explain only part of the router's load. The rest has not been traced.
+
+Not done in this run: a whole detailed route, filler insertion, extraction, the GDS and every check on a
+routed database.

@@ -93,7 +93,8 @@ Known weaknesses:
 - The clock tree of cts-3 needed 3,111 hold buffers, which takes the instance count 9% over the plan with
   RAS_DEPTH already at its floor.
 - Detailed routing needed up to 30 GB, and its first pass 13 CPU hours, with the HB delay cells in the
-  database. How much faster it is without them is not known until the next run.
+  database. Without them (cts-3) the router did about a third less work up to 30% of its first pass, so
+  a whole detailed route still takes hours, and the rest of its load has not been traced.
 
 
 ## Layout of the repository
