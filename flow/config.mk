@@ -84,6 +84,10 @@ export PRE_GLOBAL_ROUTE_TCL = flow/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/global_route_post.tcl
 export GRT_TNS_END_PERCENT = 10
 
+# timing ECO on the routed database
+# A small setup margin covers the difference between the flow's extraction and sign-off's.
+export ECO_SETUP_MARGIN = 5
+
 # finishing
 # The kit has no layout for its fake memories, so all three stay empty cells in the GDS. The platform's
 # default pattern covers fakeram alone and would stop the merge at the register file.

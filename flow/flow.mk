@@ -12,7 +12,7 @@ ORFS = env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS $(MAKE) --no-print-directory 
 	DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(FLOW_WORK) NUM_CORES=8 DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
 
-.PHONY: synth floorplan place cts route gds flow-clean check-layout-test
+.PHONY: synth floorplan place cts route eco gds flow-clean check-layout-test
 
 synth:
 	$(ORFS) synth
@@ -41,10 +41,36 @@ cts: place
 # Detailed routing runs alone and takes most of the run, so routing and finishing get 14 threads.
 ROUTE_CORES = 14
 
-route: cts
-	$(ROUTE_ORFS) NUM_CORES=$(ROUTE_CORES) route
+# The router's first pass over this block takes about an hour on 14 threads and each further pass as long
+# or longer while violations are spread over the die (runs/route-3.rst). ROUTE_LAST_PASS ends the router
+# after that pass, counted from 0, for a trial that must reach the GDS within hours, and leaves the
+# violations of that pass in it.
+ROUTE_LAST_PASS ?= 64
 
-gds: route
+route: cts
+	$(ROUTE_ORFS) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(ROUTE_LAST_PASS) route
+
+# timing repair on the routed database
+# The ECO stage times the routed block on its own extraction, repairs what misses, routes the changed nets
+# again and hands its database to the finishing stage in place of the stock fill step, which this block
+# does not use.
+ECO_DB = $(FLOW_RESULTS)/5_4_eco.odb
+
+# ECO=0 leaves the stage out, and the finishing stage then reads the routed database as it is.
+ECO ?= 1
+
+eco: route
+ifneq ($(ECO),0)
+	$(MAKE) --no-print-directory $(ECO_DB)
+endif
+
+$(ECO_DB): $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc flow/eco.tcl
+	$(ROUTE_ORFS) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(ROUTE_LAST_PASS) \
+		RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/6_1_fill.odb
+
+gds: eco
 	$(ROUTE_ORFS) NUM_CORES=$(ROUTE_CORES) finish
 
 flow-clean:

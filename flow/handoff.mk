@@ -11,7 +11,7 @@ HANDOFF_CORNERS = slow fast typical
 HANDOFF_PARASITICS ?= spef
 HANDOFF_PARASITICS_FILE = $(if $(filter estimate,$(HANDOFF_PARASITICS)),,$(HANDOFF_SPEF))
 
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/beryl_btb,.gds .lef .v _pg.v .spef \
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/beryl_btb,.gds .lef .v _pg.v .spef _chains.json \
 	$(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_MODES:%=_%.sdc))
 
 HANDOFF_LIBRARIES = $(HANDOFF_DIR)/libraries.txt
@@ -70,6 +70,13 @@ $(HANDOFF_DIR)/beryl_btb.gds: $(HANDOFF_GDS)
 $(HANDOFF_DIR)/beryl_btb.spef: $(HANDOFF_SPEF)
 	mkdir -p $(@D)
 	cp $< $@.part
+	test -s $@.part
+	mv $@.part $@
+
+# scan chains traced from the scan ports of the final database
+$(HANDOFF_DIR)/beryl_btb_chains.json: $(HANDOFF_ODB) scripts/chain_def.py
+	mkdir -p $(@D)
+	openroad -python -exit scripts/chain_def.py --odb $(HANDOFF_ODB) --out $@.part
 	test -s $@.part
 	mv $@.part $@
 

@@ -166,8 +166,25 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   }
 
   # unload through the port buffer, whose tie-off input is replaced
+  # Timing-driven global placement removes the buffers behind the tie-offs, so a port found without one
+  # gets a new buffer beside it, and the port leaves the tie's net.
   set feed [port_feed $scan_out]
-  $feed disconnect
+  if { $feed == $scan_out } {
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
+    set pin [$scan_out getBBox]
+    set core [$block getCoreArea]
+    set x [expr { min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth]) }]
+    set y [expr { min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight]) }]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $scan_out disconnect
+    set port_net [odb::dbNet_create $block "scan_out_buffer_${chain}_y"]
+    $scan_out connect $port_net
+    [$buffer findITerm Y] connect $port_net
+    set feed [$buffer findITerm A]
+  } else {
+    $feed disconnect
+  }
   $feed connect $previous
   lappend definitions [list $chain [llength $members] $names]
 }

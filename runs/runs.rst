@@ -119,3 +119,13 @@ not reached.
      - not routed
      - not read
      - cts-3.rst
+   * - route-3
+     - 353056d (flow of 7260fcf from cts-3's global route)
+     - GDS, with detailed routing ended after its first pass
+     - -38.0
+     - -266.0
+     - -4.3 ps at FF, functional
+     - 0
+     - 22,431 after the first detailed-route pass
+     - 8,832
+     - route-3.rst

@@ -125,7 +125,7 @@ OpenROAD-flow-scripts. Only SIGNOFF PASS from `signoff` signs the block off.
 | `signoff run signoff/beryl_btb.toml --only lock,design,bench,goals,coverage,mutants,faults --out build/signoff/test` | the test command (`make test`): lock, design, every bench run, the throughput goals, coverage, the mutants and the planted macro fault |
 | `make model` | the reference model against the RTL on three seeds |
 | `make synth`, `make floorplan`, `make place` | the flow up to a placed database in build/flow |
-| `make cts`, `make route`, `make gds` | the flow on from placement to the clock trees, the routed database and the GDS |
+| `make cts`, `make route`, `make eco`, `make gds` | the flow on from placement to the clock trees, the routed database, the timing ECO on it and the GDS; `ROUTE_LAST_PASS=N` ends detailed routing after pass N and `ECO=0` leaves the ECO stage out |
 | `make signoff` | the flow to GDS, the whole `signoff run` with `--record` into runs/signoff.csv, and the own checks and own IR check on the final database; it fails if any of them fails |
 | `make own-checks`, `make own-checks-selftest` | scan shift simulation through every chain, four-state reset check and layout figures, and each of them on its bad input |
 | `make own-ir`, `make own-ir-selftest` | static IR drop from gate-level activity of the workload and MBIST runs at 1.25 times the heavier, and the check on a limit it cannot meet and on a power file that lacks an instance |
@@ -148,6 +148,7 @@ extracted SPEF, and then checks them against the RTL's ports.
 | beryl_btb.spef | extracted parasitics |
 | beryl_btb_slow.lib, beryl_btb_fast.lib, beryl_btb_typical.lib | timing model per corner (SS 0.63 V 100 C, FF 0.77 V 0 C, TT 0.70 V 25 C) under the functional constraints |
 | beryl_btb_func.sdc, _shift.sdc, _capture.sdc, _mbist.sdc | the constraints of each mode as timed on the built tree, in ps and fF |
+| beryl_btb_chains.json | the 16 scan chains traced from the scan ports of the final database: ends, length, clock runs, lockup latches and flops in shift order |
 
 Each timing model is written with only its own corner loaded, because the model generator merges the
 arrivals of every loaded corner. Clock ports carry no driving cell in the models, so that the integrator's
