@@ -108,3 +108,58 @@ Setup then read +0.2 ps and hold +0.009 ps on the flow's estimate. That trial ra
 margin, which has since been set from HOLD_SLACK_MARGIN, and with no setup margin, now 5 ps. The
 incremental global and detailed routing, the new extraction and the hand-over to the finishing stage
 have not been run yet. The run above left the stage out.
+
+Sign-off
+--------
+
+`signoff run signoff/beryl_btb.toml -j 14 --out build/signoff/full --record` (57 min) on the final
+database, its GDS and the synthesized netlist. Its main figures are in runs/signoff.csv, which the
+command writes. The verdict was SIGNOFF FAIL. Every check that failed outright did so only because its
+pending row no longer had anything under it, and those rows have been removed. The misses that stand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - setup -38.0 ps at SS in every mode (30 endpoints, -266 ps in all, u_select.address[20] to
+       u_select.target_address[10]); hold -4.3 ps at FF (9 endpoints) and -3.1 ps at TT, at
+       u_install_queue.storage[5][96]
+   * - electrical
+     - 8 pins over the 0.32 ns slew limit at SS (0.346 ns); scan_out[1], [4], [7], [8] and [15] with no
+       port buffer
+   * - routing
+     - 38 of 42 items fail, among them 7,791 end-of-line keep-outs and 1,017 shorts on M2
+   * - drc
+     - 15 of 18 judged rules, on 66 of 330 windows (127 M4 bends, 116 M4 and 26 M5 spacings, 64 V4
+       spacings and others)
+   * - lvs
+     - 884 shorts; opens, ports, wells and the GDS against the database pass
+   * - gatesim
+     - the bench's review run fails on the final netlist from every start, at its review-R3 check (cycle
+       3141); the other 11 runs pass on it, MBIST included, and all 12 on the synthesized netlist
+
+Passed: lock, design, bench (17 of 17), goals, coverage (99.1% of lines, 98.8% of branches), mutants
+(30 of 30, 20 of 20 in control logic), faults, size, structure, crossings, equivalence of the final
+netlist with the synthesized one (11,180 registers, 790 outputs, 1,258 macro inputs), placement, macros,
+supply grid, power (92.4 mW at TT on the workload, 76.6 mW of it in the macros), IR drop (2.48% on VSS,
+2.02% on VDD), corners, parasitics, clocks (port registers within 26.9 ps of the mean, clock slew 47.0
+ps), sdc, constrained and exceptions in all four modes.
+
+The five bare scan_out ports come from the stitch: timing-driven global placement removes the buffers
+that the floorplan put behind the scan ports' tie-offs, and the stitch connected the last flop to the port
+itself. The stitch now places a buffer at such a port. That fix reaches the database only from global
+placement on, so no routed run has it yet.
+
+Own checks
+----------
+
+On the final database: `make own-checks` passes (scan shift through the 16 chains of 693 to 694 flops
+with the 14 macros unchanged and their enables low, four-state reset check, utilization 54.8%, SLVT
+19.1%, chain lengths), and `make own-ir` reads 2.09% on VSS and 1.87% on VDD at 1.25 times the workload
+(45.8 mW with the macros at the specification's figures) with the extracted parasitics. `make handoff`
+built every view from this database and its checks pass. The layout picture of the README was drawn from
+this GDS by scripts/layout_picture.py.
+
+Not done in this run: a whole detailed route, the ECO stage past its repair step, and the stitch fix.

@@ -8,43 +8,46 @@ unconditional table (2,048 entries in 8 x fakeram_256x64), a conditional table (
 stacks, an AXI4-Lite control port, an IEEE 1149.1 TAP and a March C- memory BIST. It is one flat level,
 `beryl_btb`, in ASAP7 at 850 MHz (1.176 ns) at the SS corner (0.63 V, 100 C).
 
-![placement](doc/images/placement.png)
+![layout](doc/images/layout.png)
 
-Placement of the frozen RTL with the flow of commit 7260fcf (run cts-3, as CI builds it), 213 x 143 um.
-The two macro rows (dark) face their pin channels, and standard cells are coloured by unit: issue and P0
-red, P2 select orange, P3 target yellow, prediction queues purple, return stacks violet, NRU bits blue,
-predecoder light green, fill register dark green (the band across the middle), install queue and engine
-teal, update unit dark blue, prefetch queue olive, AXI, TAP and MBIST pink.
+The GDS of run route-3, 213 x 143 um, M2 to M9 drawn: the eight 256x64 and four 128x64 macros stand in
+two rows along the north and south edges, with the two 64x28 macros in the west corners, and the logic
+fills the band between the rows. Detailed routing in this run was ended after its first pass, so the
+layout still holds that pass's violations (runs/route-3.rst).
 
 ## Targets and results
 
-Bench figures come from the test command in a clean checkout at commit da25456, placement figures from
-runs place-5 (commit da25456) and cts-3 (commit 7260fcf, the flow of CI), and tree and routing figures
-from runs route-2 (commit 520b3ec) and cts-3; the records are in runs/. No run has reached a routed
-database yet, so none of these figures is signed off. Placement figures use estimated parasitics and
-ideal clocks, tree-stage figures estimated parasitics with propagated clocks, global-route figures
-global-route parasitics, and the IR figure is the project's own check on the placed database of cts-2.
+Every figure below comes from run route-3 unless another is named: the flow of commit 7260fcf to global
+routing (run cts-3) and of commit 353056d from there, taken to the GDS with one detailed-route pass, and
+the whole `signoff run signoff/beryl_btb.toml --record` on that database at commit 353056d (runs/route-3.rst,
+main figures in runs/signoff.csv, which that command writes). The block is not signed off: the run's
+verdict was SIGNOFF FAIL, with every miss listed in signoff/pending except rows that had become stale,
+which have since been removed.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock at SS (0.63 V, 100 C) | 1.176 ns, setup slack not negative | -5.2 ps after placement, -13.9 ps after the clock tree and -16.1 ps after global routing, at three clock-gate enables (cts-3); route-2 read -41.9 ps after global routing | cts-3, route-2 |
-| clock skew at port registers | within 5% of the period (58.8 ps) or 30 ps of the mean | every port register within 24.3 ps of the clk mean at SS (cts-3); in route-2, 112 prediction port registers up to 69.8 ps off, behind a delayed clock gate | cts-3, route-2 |
-| macro clock pins | clocked with their registers | 4.7 to 26.6 ps from the register mean at SS | cts-3 |
-| lookups, two threads | at least 1,000 per 1,000 cycles | 1,000 | bench workload |
-| lookups, one thread | at least 1,000 per 1,000 cycles | 1,000 | bench workload |
-| bubbles per taken prediction (x100) | at most 200 | 200 | bench workload |
-| fill lines predecoded | at least 1,000 per 1,000 cycles | 1,000 | bench workload |
+| clock at SS (0.63 V, 100 C) | 1.176 ns, setup slack not negative, every mode | -38.0 ps in every mode (30 endpoints, TNS -266 ps, at u_select.target_address), with the first pass's routing violations open; -16.1 ps after global routing | route-3 sign-off, cts-3 |
+| hold | not negative at SS, TT and FF | -4.3 ps at FF (9 endpoints) and -3.1 ps at TT; passes at SS | route-3 sign-off |
+| clock skew at port registers | within 5% of the period (58.8 ps) or 30 ps of the mean | every port register within 26.9 ps of the clk mean at SS in every mode, 1,017 of them in func | route-3 sign-off |
+| macro clock pins | clocked with their registers | 2.0 to 25.8 ps from the register mean at SS | route-3, own clock report |
+| clock slew | at most 60 ps | 47.0 ps | route-3 sign-off |
+| lookups, two threads | at least 1,000 per 1,000 cycles | 1,000 | route-3 sign-off, bench workload |
+| lookups, one thread | at least 1,000 per 1,000 cycles | 1,000 | route-3 sign-off, bench workload |
+| bubbles per taken prediction (x100) | at most 200 | 200 | route-3 sign-off, bench workload |
+| fill lines predecoded | at least 1,000 per 1,000 cycles | 1,000 | route-3 sign-off, bench workload |
 | fetch request to prediction | five cycles | five, checked on every request of the redirect run | bench redirect |
-| instances | about 50,000 | 48,415 placed cells and 14 macros after placement, 54,535 after the clock tree with 3,111 hold buffers (cts-3); 57,569 after global routing in route-2, with 6,194 hold buffers | cts-3, route-2 |
+| instances | about 50,000 | 54,826 cells and 14 macros, 3,373 of the cells hold buffers | route-3 |
 | RAS_DEPTH | 12 to 24, nearest the planned size | 12 | place-2 |
-| utilization at RTL freeze | 53% | the frozen RTL's cells with scan flops and its macros (14,558 um2) fill 52.8% of the core fixed at freeze, 203.364 x 135.54 um; the flow still uses the trial core (50.2%), because the floorplan IR estimate of the frozen one reads 3.12% on VDD | runs/rtl-freeze.rst |
-| SLVT share | at most 25% of cells | 19.2% after the clock tree | cts-3 |
-| static IR drop | at most 3% per rail | 2.06% on VSS, 1.78% on VDD at 1.25 times the workload (estimated parasitics) | own IR check on the placed database that cts-2 started from |
-| scan chains | 16, lengths within one flop | 693 to 694 flops, 486 steps between clock branches; the scan shift simulation of the placed netlist passes every chain and leaves the 14 macros unchanged | cts-3 |
-| constraints by mode | budgets, derates and exceptions of the specification | early sign-off passes sdc (40 of 40), constrained (33 of 33) and exceptions (3 of 3) in all four modes | early run of CI on the placed database |
-| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 caught and 20 of 20 in control logic, with one more of each draw proved equivalent | test command |
-| MBIST on the routed netlist | every macro passes | passes on the RTL and on the tree-stage netlist of cts-2 (gate simulation of sign-off); no routed netlist yet | bench mbist, cts-2 |
-| coverage | 90% of lines and branches from RTL freeze | 99.1% of lines, 98.8% of branches | test command |
+| utilization at RTL freeze | 53% | the frozen RTL's cells with scan flops and its macros (14,558 um2) fill 52.8% of the core fixed at freeze, 203.364 x 135.54 um; the flow still uses the trial core, at 54.8% after routing | runs/rtl-freeze.rst, route-3 |
+| SLVT share | at most 25% of cells | 19.1% | route-3, own layout figures |
+| static IR drop | at most 3% per rail | own check: 2.09% on VSS, 1.87% on VDD at 1.25 times the workload (extracted parasitics); sign-off: 2.48% on VSS, 2.02% on VDD | route-3 |
+| scan chains | 16, lengths within one flop | 693 to 694 flops; the scan shift simulation of the final netlist passes every chain and leaves the 14 macros unchanged | route-3, own checks |
+| reset | no control output unknown after reset | the four-state reset simulation passes, TCK stopped with trst_n asserted included | route-3, own checks |
+| constraints by mode | budgets, derates and exceptions of the specification | sdc, constrained and exceptions pass every item in all four modes | route-3 sign-off |
+| MBIST on the routed netlist | every macro passes | passes on the final netlist from every start | route-3 sign-off, gate simulation |
+| DRC and LVS | clean | 15 of 18 judged rules fail and 884 shorts, from the open routing violations | route-3 sign-off |
+| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 caught and 20 of 20 in control logic, with one more of each proved equivalent | route-3 sign-off |
+| coverage | 90% of lines and branches from RTL freeze | 99.1% of lines, 98.8% of branches | route-3 sign-off |
 
 
 ## Status
@@ -58,21 +61,19 @@ requesting thread in bit 555 and the prefetch request carries pf_req_thread, the
 observation flops capture the macro inputs in test mode and scan_en blocks macro writes, and the
 prediction queues hold six entries.
 
-Open: the block is not signed off, and no pass has reached a routed database, so no GDS and no whole
-`signoff run` exist yet. The flow to GDS, `make signoff`, the hand-off views and the own IR check are in
-the repository. route-2 took the frozen RTL through the clock trees and global routing without overflow
-(-41.9 ps at SS), but the first pass of detailed routing took 13 CPU hours and the run was stopped in the
-second (runs/route-2.rst). Its hold repair had placed 5,963 of the platform's barred HB4xp67 delay cells,
-because the chains stepped between clock branches 7,786 times. The flow now stitches the chains by
-clock-gate group and repairs hold with buffers, and leaves undelayed the clock gates of port registers:
-in cts-3 (runs/cts-3.rst) the tree needed 3,111 buffers and no delay cell, missed setup by 13.9 ps, and
-kept every port register within 24.3 ps of the clk mean, and global routing had no overflow and missed
-setup by 16.1 ps. Detailed routing of that database has not been run. On the tree-stage netlist of cts-2, sign-off proved equivalence and passed structure and crossings,
-and its gate simulation fails only the bench's review-R3 check (see below). The RTL is frozen with its
-area and outline in runs/rtl-freeze.rst, but the flow keeps the trial outline until the IR estimate of
-the frozen one, 3.12% on VDD, is brought within 3%. Every check of `signoff` that needs the routed level
-stands in signoff/pending with its best figure, as do the size bar of the locked limits, which plans
-100,000 cells where the requirements plan about 50,000 instances, and the instance count.
+Open: the block is not signed off. The first pass has reached the GDS and the whole `signoff run` in
+every mode (route-3), but its detailed routing was ended after the first of its passes, which took an hour
+on 14 threads, so routing, DRC and LVS fail on the violations left open, and setup (-38.0 ps at SS), hold
+(-4.3 ps at FF) and slew (8 pins) are judged on those wires. Equivalence, structure, crossings, placement,
+macros, the supply grid, power, IR drop, clocks, constraints, coverage, mutants and the bench
+pass on that run, and so do the project's scan shift, reset and layout checks, the own IR check and the
+hand-off view check. The gate simulation of the final netlist passes every run, MBIST included, except
+the bench's review-R3 check (see below). The ECO stage for the routed timing is in the flow and has been
+run up to its reroute only. Five scan_out ports lacked a port buffer in route-3; the flow now adds one,
+which no routed run has yet carried. The RTL is frozen with its area and outline in runs/rtl-freeze.rst,
+but the flow keeps the trial outline until the IR estimate of the frozen one, 3.12% on VDD, is brought
+within 3%. The size bar of the locked limits, which plans 100,000 cells where the requirements plan about
+50,000 instances, and the instance count stand in signoff/pending.
 
 Known weaknesses:
 
@@ -84,17 +85,17 @@ Known weaknesses:
 - The reference model does not model MBIST or the TAP, and it compares prediction order, the fixed
   pipeline timing and register reads, not the predecoder's latency or the cycle of each install.
 - The bench's review-R3 check (macro contents survive a scan shift) expects the flops to keep their state
-  through the shift, which holds only in the RTL, so it fails on every scanned netlist. It stays in the
-  bench. The project's scan shift simulation checks the property on the netlist instead: it loads every
-  macro, shifts all chains and compares every word, and counts enabled macro clock edges (passing on the
-  placed database of cts-3, failing on a copy with one macro's enables tied high).
-- The IR figure comes from the project's own check on the placed database with estimated parasitics and
-  ideal clocks, so the clock tree's power is missing from it.
-- The clock tree of cts-3 needed 3,111 hold buffers, which takes the instance count 9% over the plan with
+  through the shift, which holds only in the RTL, so it fails on every scanned netlist, the final one
+  included. It stays in the bench. The project's scan shift simulation checks the property on the netlist
+  instead: it loads every macro, shifts all chains and compares every word, and counts enabled macro clock
+  edges (passing on the final database of route-3, failing on a copy with one macro's enables tied high).
+- Detailed routing takes about an hour a pass on 14 threads and up to 28 GB. On a window of the block, the
+  supply grid took about half of the router's time, the M7 to M9 mesh a fifth, while the scan flops' M2
+  pins and the local density changed nothing; a whole route has not been run (runs/route-3.rst).
+- The clock trees needed 3,373 hold buffers, which takes the instance count 10% over the plan with
   RAS_DEPTH already at its floor.
-- Detailed routing needed up to 30 GB, and its first pass 13 CPU hours, with the HB delay cells in the
-  database. Without them (cts-3) the router did about a third less work up to 30% of its first pass, so
-  a whole detailed route still takes hours, and the rest of its load has not been traced.
+- The SRAM timing rests on the typical-only macro views, so figures on paths through the macros are
+  estimates.
 
 
 ## Layout of the repository
@@ -138,7 +139,8 @@ build/ should be a link to a folder outside the checkout, so that a fresh checko
 ## Hand-off views
 
 `make handoff` writes the integration views into build/handoff from the routed database, its GDS and its
-extracted SPEF, and then checks them against the RTL's ports.
+extracted SPEF, and then checks them against the RTL's ports. They were last built and checked from the database
+of route-3, whose open routing violations they carry.
 
 | file | contents |
 |---|---|
