@@ -85,8 +85,14 @@ export POST_GLOBAL_ROUTE_TCL = flow/global_route_post.tcl
 export GRT_TNS_END_PERCENT = 10
 
 # timing ECO on the routed database
-# A small setup margin covers the difference between the flow's extraction and sign-off's.
+# A small setup margin covers the difference between the flow's extraction and sign-off's. A swapped cell
+# keeps 40 ps of slack on the other check, several times what one flavour step moves a stage at SS or FF.
+# New cells and routes are left out unless ECO_REROUTE is 1, because a reroute of this block costs as much
+# as its detailed route.
 export ECO_SETUP_MARGIN = 5
+export ECO_SWAP_GUARD = 40
+export ECO_SWAP_ROUNDS = 6
+export ECO_REROUTE ?= 0
 
 # finishing
 # The kit has no layout for its fake memories, so all three stay empty cells in the GDS. The platform's

@@ -50,14 +50,147 @@ proc net_signatures { block } {
   return $signatures
 }
 
+# The extraction drops the router's patch wires from this session's database, so the swaps are written
+# out and applied to the routed database in a session of their own (flow/eco_apply.tcl).
+set swap_file [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
+
 set misses [timing_misses]
 if { [llength $misses] == 0 } {
   puts "ECO: nothing to repair, the routed database is kept as it is"
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+  close $swap_file
   exit
 }
 puts "ECO: repairing [join $misses {, }]"
+
+# threshold-voltage swaps
+# A swap between flavours keeps the cell's footprint and pins, so every route stays valid. A setup miss
+# takes the next faster flavour of cells on its path (LVT to SLVT) where the hold slack through the cell
+# stays above a guard, and a hold miss the next slower one (SLVT to LVT, LVT to RVT) where the setup
+# slack covers it. Cells are chosen in rounds on one timing state, two per path, because every query
+# after a swap retimes the block.
+# The RVT views of the half adder, XOR and XNOR have arcs that differ between the slow and the fast
+# library, which a session with both corners cannot time, so these cells never become RVT.
+proc other_flavour { master faster } {
+  set name [$master getName]
+  if { $faster } {
+    set changed [regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} other]
+  } elseif { [regexp {^(HA|XOR|XNOR)} $name] } {
+    set changed [regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} other]
+  } else {
+    set changed [expr { [regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} other]
+                        || [regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} other] }]
+  }
+  if { !$changed } {
+    return "NULL"
+  }
+  set candidate [[ord::get_db] findMaster $other]
+  if { $candidate == "NULL" || [$candidate getWidth] != [$master getWidth] } {
+    return "NULL"
+  }
+  return $candidate
+}
+
+proc vt_swap_rounds { block corner check margin guard swap_file } {
+  set faster [expr { $check == "setup" }]
+  set delay [expr { $faster ? "max" : "min" }]
+  set other_side [expr { $faster ? "slack_min" : "slack_max" }]
+  set swapped 0
+  for { set round 1 } { $round <= $::env(ECO_SWAP_ROUNDS) } { incr round } {
+    # path objects last only until the next timing query, so their pins are copied first
+    set paths {}
+    foreach path_end [find_timing_paths -path_delay $delay -corner $corner -slack_max $margin \
+                        -group_path_count 1000 -endpoint_path_count 1] {
+      set path [$path_end path]
+      lappend paths [$path pins]
+    }
+    set chosen [dict create]
+    foreach pins $paths {
+      set count 0
+      foreach pin $pins {
+        set iterm [$block findITerm [get_full_name $pin]]
+        if { $iterm == "NULL" || ![$iterm isOutputSignal] } {
+          continue
+        }
+        # the path's own register, a macro or the clock network ends the walk
+        set inst [$iterm getInst]
+        set net [$iterm getNet]
+        if { [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]
+             || ($net != "NULL" && [$net getSigType] == "CLOCK") } {
+          break
+        }
+        set other [other_flavour [$inst getMaster] $faster]
+        if { $other == "NULL" || [dict exists $chosen [$inst getName]] } {
+          continue
+        }
+        if { [get_property $pin $other_side] < $guard } {
+          continue
+        }
+        dict set chosen [$inst getName] $other
+        if { [incr count] >= 2 } {
+          break
+        }
+      }
+    }
+    puts "ECO: $corner $check round $round, [llength $paths] endpoints within the margin, [dict size $chosen] cells swapped"
+    if { [dict size $chosen] == 0 } {
+      break
+    }
+    dict for {name master} $chosen {
+      [$block findInst $name] swapMaster $master
+      puts $swap_file "$name [$master getName]"
+    }
+    incr swapped [dict size $chosen]
+  }
+  return $swapped
+}
+
+set setup_swaps 0
+set hold_swaps 0
+foreach corner $::env(CORNERS) {
+  incr setup_swaps [vt_swap_rounds $block $corner setup $::env(ECO_SETUP_MARGIN) $::env(ECO_SWAP_GUARD) $swap_file]
+}
+foreach corner $::env(CORNERS) {
+  incr hold_swaps [vt_swap_rounds $block $corner hold $::env(HOLD_SLACK_MARGIN) $::env(ECO_SWAP_GUARD) $swap_file]
+}
+
+# Incremental timing after many swaps was seen to report setup misses of 8 ns at both corners that a new
+# session on the written database does not show, so the swapped block is timed again from the extraction.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+set slvt 0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getType] != "CORE" } {
+    continue
+  }
+  incr cells
+  if { [string match *_ASAP7_75t_SL [$master getName]] } {
+    incr slvt
+  }
+}
+puts [format "ECO: %d cells faster for setup, %d slower for hold, %d of %d cells in SLVT (%.1f%%)" \
+  $setup_swaps $hold_swaps $slvt $cells \
+  [expr { 100.0 * $slvt / $cells }]]
+
+close $swap_file
+
+set misses [timing_misses]
+if { [llength $misses] == 0 || !$::env(ECO_REROUTE) } {
+  if { [llength $misses] > 0 } {
+    puts "ECO: left for sign-off to judge: [join $misses {, }]"
+  }
+  exit
+}
+file delete $::env(RESULTS_DIR)/5_4_eco_swaps.txt
+
+# repair with new cells and routes
+# Every pass of the router goes over the whole die, so this costs about as much as a detailed route and
+# runs only with ECO_REROUTE=1. This session's database has lost its patch wires to the extraction, and
+# the router adds them again. The swaps above stay in it, and the database is written here.
+puts "ECO: repairing [join $misses {, }] with new cells"
 
 # cells before the repair
 set before [net_signatures $block]
@@ -121,11 +254,51 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maz
 if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-detailed_route {*}$route_args
+# A reroute can stop on a pin without an access point on a net that the repair did not touch. The nets
+# that the message names lose their wires too, and the route runs once more.
+proc nets_in_message { block message } {
+  set nets {}
+  foreach word [split $message " \t\n(),:;'\"\{\}"] {
+    set net [$block findNet $word]
+    if { $net == "NULL" } {
+      set iterm [$block findITerm $word]
+      if { $iterm != "NULL" } {
+        set net [$iterm getNet]
+      }
+    }
+    if { $net != "NULL" && [lsearch -exact $nets $net] < 0 } {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+if { [catch { detailed_route {*}$route_args } message] } {
+  set nets [nets_in_message $block $message]
+  if { [llength $nets] == 0 } {
+    error "ECO: detailed route stopped and named no net: $message"
+  }
+  puts "ECO: detailed route stopped ($message); routing [llength $nets] named nets again"
+  foreach net $nets {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route {*}$route_args
+}
+
+# antennas on the new routes
+if { [repair_antennas] } {
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+if { ![design_is_routed] } {
+  error "ECO: nets are left unrouted"
+}
 
 # timing after the repair, from a new extraction
 extract_parasitics -ext_model_file $::env(RCX_RULES)

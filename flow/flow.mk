@@ -51,9 +51,11 @@ route: cts
 	$(ROUTE_ORFS) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(ROUTE_LAST_PASS) route
 
 # timing repair on the routed database
-# The ECO stage times the routed block on its own extraction, repairs what misses, routes the changed nets
-# again and hands its database to the finishing stage in place of the stock fill step, which this block
-# does not use.
+# The ECO stage times the routed block on its own extraction and repairs what misses by threshold-voltage
+# swaps, which keep every route, and a second session applies them to the routed database, whose patch
+# wires the extraction would drop. ECO_REROUTE=1 adds repair with new cells and routes the changed nets
+# again. The stage hands its database to the finishing stage in place of the stock fill step, which this
+# block does not use.
 ECO_DB = $(FLOW_RESULTS)/5_4_eco.odb
 
 # ECO=0 leaves the stage out, and the finishing stage then reads the routed database as it is.
@@ -64,9 +66,13 @@ ifneq ($(ECO),0)
 	$(MAKE) --no-print-directory $(ECO_DB)
 endif
 
-$(ECO_DB): $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc flow/eco.tcl
+$(ECO_DB): $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc flow/eco.tcl flow/eco_apply.tcl
+	rm -f $(FLOW_RESULTS)/5_4_eco_swaps.txt $(ECO_DB)
 	$(ROUTE_ORFS) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(ROUTE_LAST_PASS) \
 		RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	if [ -f $(FLOW_RESULTS)/5_4_eco_swaps.txt ]; then \
+		$(ROUTE_ORFS) RUN_SCRIPT=flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply run; \
+	fi
 	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/6_1_fill.odb
 

@@ -129,3 +129,23 @@ not reached.
      - 22,431 after the first detailed-route pass
      - 8,832
      - route-3.rst
+   * - route-4
+     - be55f9a from global placement on cts-3's floorplan, with the swap ECO stage before its patch fix
+     - GDS, with a whole detailed route and the swap ECO; whole sign-off
+     - +5.1
+     - 0
+     - +2.0 ps at FF; -3.2 ps at SS on scan_in[0] under the flow's constraints, met in every mode at sign-off
+     - 0
+     - 0 at the router's end; sign-off: routing 14 of 19 items and drc 5 of 7 fail, from the patch wires that the ECO stage dropped
+     - 8,807
+     - route-4.rst
+   * - route-5
+     - route-4's routed database through the ECO stage that keeps the patch wires
+     - GDS; sign-off of routing, drc, lvs, slack and electrical
+     - +5.1
+     - 0
+     - +2.0 ps at FF, as route-4
+     - 0
+     - 0 at sign-off (routing, and drc on 66 of 330 windows)
+     - 8,807
+     - route-5.rst
