@@ -90,6 +90,14 @@ proc other_flavour { master faster } {
   return $candidate
 }
 
+proc apply_swaps { block chosen swap_file } {
+  dict for {name master} $chosen {
+    [$block findInst $name] swapMaster $master
+    puts $swap_file "$name [$master getName]"
+  }
+  return [dict size $chosen]
+}
+
 proc vt_swap_rounds { block corner check margin guard swap_file } {
   set faster [expr { $check == "setup" }]
   set delay [expr { $faster ? "max" : "min" }]
@@ -135,11 +143,7 @@ proc vt_swap_rounds { block corner check margin guard swap_file } {
     if { [dict size $chosen] == 0 } {
       break
     }
-    dict for {name master} $chosen {
-      [$block findInst $name] swapMaster $master
-      puts $swap_file "$name [$master getName]"
-    }
-    incr swapped [dict size $chosen]
+    incr swapped [apply_swaps $block $chosen $swap_file]
   }
   return $swapped
 }
@@ -159,6 +163,70 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
+# slew repair by flavour
+# A pin over the slew limit takes the faster flavour of its net's driver where the driver's hold slack
+# stays above the guard. On this block the misses sit on long nets from the BIST muxes to the buffers at
+# both macro rows, whose drivers are at their largest size already.
+proc slew_violators { } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin] } {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc slew_swap_rounds { block guard spef swap_file } {
+  set swapped 0
+  for { set round 1 } { $round <= $::env(ECO_SWAP_ROUNDS) } { incr round } {
+    set violators [slew_violators]
+    set chosen [dict create]
+    foreach name $violators {
+      set iterm [$block findITerm $name]
+      if { $iterm == "NULL" } {
+        continue
+      }
+      set driver $iterm
+      if { ![$iterm isOutputSignal] } {
+        set driver "NULL"
+        foreach other_iterm [[$iterm getNet] getITerms] {
+          if { [$other_iterm isOutputSignal] } {
+            set driver $other_iterm
+          }
+        }
+      }
+      if { $driver == "NULL" || [[[$driver getInst] getMaster] isBlock] } {
+        continue
+      }
+      set inst [$driver getInst]
+      set other [other_flavour [$inst getMaster] 1]
+      if { $other == "NULL" || [dict exists $chosen [$inst getName]] } {
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$driver getMTerm] getName]]
+      if { [get_property $pin slack_min] < $guard } {
+        continue
+      }
+      dict set chosen [$inst getName] $other
+    }
+    puts "ECO: slew round $round, [llength $violators] pins over the limit, [dict size $chosen] drivers swapped"
+    if { [dict size $chosen] == 0 } {
+      break
+    }
+    incr swapped [apply_swaps $block $chosen $swap_file]
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
+  }
+  return $swapped
+}
+
+set slew_swaps [slew_swap_rounds $block $::env(ECO_SWAP_GUARD) $spef $swap_file]
+
 set slvt 0
 set cells 0
 foreach inst [$block getInsts] {
@@ -171,8 +239,8 @@ foreach inst [$block getInsts] {
     incr slvt
   }
 }
-puts [format "ECO: %d cells faster for setup, %d slower for hold, %d of %d cells in SLVT (%.1f%%)" \
-  $setup_swaps $hold_swaps $slvt $cells \
+puts [format "ECO: %d cells faster for setup, %d slower for hold, %d faster for slew, %d of %d cells in SLVT (%.1f%%)" \
+  $setup_swaps $hold_swaps $slew_swaps $slvt $cells \
   [expr { 100.0 * $slvt / $cells }]]
 
 close $swap_file

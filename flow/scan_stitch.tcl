@@ -38,6 +38,16 @@ proc port_feed { bterm } {
   return $feed
 }
 
+# a new port buffer goes inside the core, next to its pin
+proc place_at_port { block buffer bterm } {
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr { min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth]) }]
+  set y [expr { min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight]) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 # scan flops in serpentine order, 10 um bands from south to north
 # Flops behind one clock gate are clocked a subtree later than the free tree, so a chain that steps
 # between the two at random needs a hold buffer at every step. Each chain therefore runs through a share
@@ -140,7 +150,19 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   if { $scan_in == "NULL" || $scan_out == "NULL" } {
     utl::error FLW 173 "no scan ports for chain $chain"
   }
-  set previous [$scan_in getNet]
+  # load through a port buffer beside scan_in
+  # scan_in has no load before the stitch, so no stage has buffered it, and a first flop near the port
+  # would otherwise take the port directly.
+  set port_net [$scan_in getNet]
+  if { $port_net == "NULL" } {
+    set port_net [odb::dbNet_create $block "scan_in_$chain"]
+    $scan_in connect $port_net
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "scan_in_buffer_$chain"]
+  place_at_port $block $buffer $scan_in
+  [$buffer findITerm A] connect $port_net
+  set previous [odb::dbNet_create $block "scan_in_buffer_${chain}_y"]
+  [$buffer findITerm Y] connect $previous
   set previous_domain [lindex $members 0 3]
   set names {}
   foreach member $members {
@@ -171,12 +193,7 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   set feed [port_feed $scan_out]
   if { $feed == $scan_out } {
     set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
-    set pin [$scan_out getBBox]
-    set core [$block getCoreArea]
-    set x [expr { min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth]) }]
-    set y [expr { min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight]) }]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    place_at_port $block $buffer $scan_out
     $scan_out disconnect
     set port_net [odb::dbNet_create $block "scan_out_buffer_${chain}_y"]
     $scan_out connect $port_net
