@@ -149,3 +149,13 @@ not reached.
      - 0 at sign-off (routing, and drc on 66 of 330 windows)
      - 8,807
      - route-5.rst
+   * - route-6
+     - route-5's routed database through the ECO stage of 424d096, with its slew round
+     - GDS; sign-off of electrical and slack
+     - +5.1
+     - 0
+     - +2.0 ps at FF, as route-5
+     - 0
+     - not checked again (the swaps keep every route)
+     - 8,807
+     - route-6.rst

@@ -22,7 +22,8 @@ state of the one committed with these figures) and the GDS,
 with the whole `signoff run signoff/beryl_btb.toml --record` on that database (runs/route-4.rst, main
 figures in runs/signoff.csv, which that command writes). Route-5 is the same database with the router's
 patch wires kept, which the ECO stage of route-4 had dropped, and was checked for routing, DRC, LVS,
-slack and slew alone (runs/route-5.rst). The block is not signed off: route-4's verdict was SIGNOFF FAIL,
+slack and slew alone (runs/route-5.rst). Route-6 is route-5 after the ECO stage's slew round of commit
+424d096, checked for slack and the electrical rules alone (runs/route-6.rst). The block is not signed off: route-4's verdict was SIGNOFF FAIL,
 and the misses that stand are listed in signoff/pending.
 
 | target | requirement | measured | run |
@@ -47,7 +48,7 @@ and the misses that stand are listed in signoff/pending.
 | constraints by mode | budgets, derates and exceptions of the specification | sdc, constrained and exceptions pass every item in all four modes | route-4 sign-off |
 | MBIST on the routed netlist | every macro passes | passes on the final netlist from every start | route-4 sign-off, gate simulation |
 | routing, DRC and LVS | clean | routing and LVS pass, and DRC passes on the 66 of 330 windows that the command drew; route-4, whose ECO stage dropped the patch wires, failed all three | route-5 |
-| slew | at most 0.32 ns | 10 pins over at SS in every mode, 0.342 ns at worst (place10610/A) | route-4, route-5 |
+| slew | at most 0.32 ns | 0 pins over, 0.301 ns at worst at SS in every mode, after two drivers were swapped to SLVT; route-4 and route-5 had 10 pins over, 0.342 ns at worst | route-6 sign-off (electrical) |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 caught and 20 of 20 in control logic, with one more of each proved equivalent | route-4 sign-off |
 | coverage | 90% of lines and branches from RTL freeze | 99.1% of lines, 98.8% of branches | route-4 sign-off |
 
@@ -69,8 +70,9 @@ whole detailed route (4 h 13 min on 14 threads, no violation left), the ECO stag
 equivalence, structure, crossings, placement, macros, the supply grid, power, IR drop, clocks,
 constraints, coverage, mutants and the bench pass, and so do the project's scan shift, reset and layout
 checks and the own IR check. On route-5, the same database with its patch wires, routing, DRC, LVS and
-slack pass, and the misses that stand are 10 pins over the slew limit at SS and two scan_in ports with no
-port buffer. The gate simulation of the final netlist passes every run, MBIST included, except the
+slack pass. On route-6, the same database after the ECO stage's slew round, the slew limit is met
+in every mode, and the miss that stands is two scan_in ports with no port buffer. The stitch now buffers
+every scan_in port, which only a new route brings into a routed database. The gate simulation of the final netlist passes every run, MBIST included, except the
 bench's review-R3 check (see below). `make signoff` has not yet run from a clean
 checkout through synthesis: the synthesized netlist and floorplan of cts-3, whose inputs are unchanged,
 were reused. The RTL is frozen with its area and outline in runs/rtl-freeze.rst, but the flow keeps the
@@ -97,8 +99,8 @@ Known weaknesses:
   took about half of the router's time (runs/route-3.rst). A reroute after an ECO costs as much, so the
   ECO stage repairs only by threshold-voltage swaps; repair with new cells (ECO_REROUTE=1) has been tried
   on a window only.
-- The ECO stage does not repair slew: its swaps follow setup and hold paths only, and the 10 slew misses at
-  SS stand (a faster flavour of their drivers is untried).
+- The ECO stage repairs slew only by a faster flavour of the driver. A miss that SLVT does not cure, or
+  whose driver has less than 40 ps of hold slack, stays until a route repairs it with new cells.
 - The clock trees and global routing needed 3,092 hold buffers, which takes the instance count 9% over the
   plan with RAS_DEPTH already at its floor.
 - Under the flow's own constraints, which leave scan_en free, scan_in[0] misses hold by 3.2 ps at SS on
