@@ -159,3 +159,13 @@ not reached.
      - not checked again (the swaps keep every route)
      - 8,807
      - route-6.rst
+   * - route-7
+     - 424d096, `make signoff` from a clean checkout
+     - second pass of detailed routing, when the machine was shut down
+     - -37.1 at global route
+     - -942.3 at global route
+     - +5.0 ps at FF at global route
+     - 0
+     - 21,563 after the first pass
+     - not read
+     - route-7.rst

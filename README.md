@@ -73,9 +73,12 @@ checks and the own IR check. On route-5, the same database with its patch wires,
 slack pass. On route-6, the same database after the ECO stage's slew round, the slew limit is met
 in every mode, and the miss that stands is two scan_in ports with no port buffer. The stitch now buffers
 every scan_in port, which only a new route brings into a routed database. The gate simulation of the final netlist passes every run, MBIST included, except the
-bench's review-R3 check (see below). `make signoff` has not yet run from a clean
-checkout through synthesis: the synthesized netlist and floorplan of cts-3, whose inputs are unchanged,
-were reused. The RTL is frozen with its area and outline in runs/rtl-freeze.rst, but the flow keeps the
+bench's review-R3 check (see below). `make signoff` has not yet run to its end from a
+clean checkout. Route-4 reused the synthesized netlist and floorplan of cts-3, whose inputs are unchanged.
+Route-7 ran `make signoff` on a fresh clone of commit 424d096: synthesis and the floorplan came out byte
+for byte those of route-4, and the run ended in the second pass of detailed routing when its machine was
+shut down (runs/route-7.rst). A whole run takes about 7.5 hours on this machine, over four of them in
+detailed routing. The RTL is frozen with its area and outline in runs/rtl-freeze.rst, but the flow keeps the
 trial outline until the IR estimate of the frozen one, 3.12% on VDD, is brought within 3%. The size bar
 of the locked limits, which plans 100,000 cells where the requirements plan about 50,000 instances, and
 the instance count stand in signoff/pending.
