@@ -25,10 +25,10 @@ export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
 export CLOCK_GATE_MIN_FLOPS = 8
 
 # floorplan
-# The core is sized from the first full synthesis for 53%: 8,450 um2 of cells once the flops are scan
-# flops, and 6,917 um2 of macros, over 208.494 x 139.05 um. The pins sit in the 2.16 um margin.
-export DIE_AREA = 0 0 212.814 143.37
-export CORE_AREA = 2.16 2.16 210.654 141.21
+# The core is the outline fixed at RTL freeze: the frozen RTL's cells with their scan flops and the macros,
+# 14,558 um2, fill 52.8% of 203.364 x 135.54 um. The pins sit in the 2.16 um margin.
+export DIE_AREA = 0 0 207.684 139.86
+export CORE_AREA = 2.16 2.16 205.524 137.7
 export MACRO_CHANNEL_UM = 12
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

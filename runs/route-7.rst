@@ -76,9 +76,7 @@ What it showed
 --------------
 
 - Synthesis and the floorplan repeat exactly from a clean checkout.
-- The flow from synthesis to the first pass of detailed routing took about an hour and a half on 8 and
-  then 14 threads (the first pass began about 17:50 UTC), and detailed routing is the rest: at route-4's pace, about 4 h 15 min more, then the ECO stage, the
-  GDS, about an hour of sign-off and the own checks. A whole `make signoff` from a clean checkout takes
-  about 7.5 hours on this machine.
+- On that machine the first pass of detailed routing alone took over an hour, and at route-4's pace the
+  whole `make signoff` would have taken about 7.5 hours there.
 - Global routing ended 37.1 ps short of setup at SS, against 8.5 ps in route-4. Whether the ECO stage's
   swaps recover that on the routed database was not reached.

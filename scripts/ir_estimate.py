@@ -371,9 +371,10 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--sources", help="TOML fragment with the bump feed points for sign-off")
-    parser.add_argument("--cell-mw", type=float, default=80.0)
+    parser.add_argument("--block-mw", type=float, default=80.0,
+                        help="planned power of the block, macros included; the cells take what the macros leave")
     parser.add_argument("--power", action="append", metavar="RUN=FILE",
-                        help="per-instance cell power of a run; the heavier run replaces --cell-mw")
+                        help="per-instance cell power of a run; the heavier run replaces --block-mw")
     parser.add_argument("--parasitics", choices=("spef", "estimate"), help="how the power runs took their wires")
     parser.add_argument("--scale", type=float, default=1.25)
     parser.add_argument("--limit-pct", type=float, default=3.0)
@@ -404,9 +405,14 @@ def main():
             lines.append(f"| {run['run']}{mark} | {1e3 * run['cell_watts']:.2f} | {1e3 * run['macro_watts']:.2f} | "
                          f"{1e3 * (run['cell_watts'] + run['macro_watts']):.2f} | {run['path']} |")
     else:
-        results = [build(block, net, plan, args.scale, cell_watts=args.cell_mw * 1e-3) for net in ("VDD", "VSS")]
-        lines.append(f"cells {args.scale} x {args.cell_mw} mW spread along the rails, macros {args.scale} x "
-                     f"their powers, supply {SUPPLY_V} V, {len(plan['bumps'])} bumps on a 50 um grid")
+        macro_mw = sum(MACRO_MW.get(inst.getMaster().getName(), 0.0) for inst in block.getInsts())
+        cell_mw = args.block_mw - macro_mw
+        if cell_mw <= 0.0:
+            sys.exit(f"ir_estimate: the macros take {macro_mw:.1f} mW of the block's {args.block_mw:.1f} mW")
+        results = [build(block, net, plan, args.scale, cell_watts=cell_mw * 1e-3) for net in ("VDD", "VSS")]
+        lines.append(f"block {args.block_mw} mW: cells {args.scale} x {cell_mw:.1f} mW spread along the rails, "
+                     f"macros {args.scale} x {macro_mw:.1f} mW, supply {SUPPLY_V} V, "
+                     f"{len(plan['bumps'])} bumps on a 50 um grid")
 
     lines += ["", "| net | cell mA | macro mA | feed points | worst drop mV | worst % | worst at | at macro pins mV |",
               "|---|---|---|---|---|---|---|---|"]

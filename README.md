@@ -77,9 +77,11 @@ bench's review-R3 check (see below). `make signoff` has not yet run to its end f
 clean checkout. Route-4 reused the synthesized netlist and floorplan of cts-3, whose inputs are unchanged.
 Route-7 ran `make signoff` on a fresh clone of commit 424d096: synthesis and the floorplan came out byte
 for byte those of route-4, and the run ended in the second pass of detailed routing when its machine was
-shut down (runs/route-7.rst). A whole run takes about 7.5 hours on this machine, over four of them in
-detailed routing. The RTL is frozen with its area and outline in runs/rtl-freeze.rst, but the flow keeps the
-trial outline until the IR estimate of the frozen one, 3.12% on VDD, is brought within 3%. The size bar
+shut down (runs/route-7.rst). That machine took over an hour for the router's first pass alone. The RTL
+is frozen with its area and outline in runs/rtl-freeze.rst. The flow takes the frozen outline from the
+commit after route-7's record on, since the floorplan's IR estimate now loads the cells with the plan's
+80 mW for the block less the macros' 33.6 mW, rather than 80 mW on top of the macros, and reads 3.00% on
+VDD there. No run on that outline has reached sign-off yet. The size bar
 of the locked limits, which plans 100,000 cells where the requirements plan about 50,000 instances, and
 the instance count stand in signoff/pending.
 
