@@ -143,11 +143,6 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 
-# constraints on the built tree
-# Port delays now count from the registers' mean clock arrival. scan_en and test_mode are freed again, as at
-# placement, so that the scan paths get their hold repair.
-source $::env(FLOW_SDC)
-unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 
 # macro inputs
@@ -239,6 +234,15 @@ foreach inst [$block getInsts] {
 }
 puts "Clock tree: $delayed delay buffers ahead of clock gates, $kept_gates gates of port registers left undelayed"
 detailed_placement
+
+# constraints on the built tree
+# Port delays now count from the register nearest the mean clock arrival, so they are read only once the
+# clock gates have their delay buffers. Read before them, they counted from a register behind a gate that
+# then took four buffers, 117 ps late at sign-off, and the flow saw 376 port hold misses as met (route-8).
+# scan_en and test_mode are freed again, as at placement, so that the scan paths get their hold repair.
+source $::env(FLOW_SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
 
 # timing repair on the built tree
 # Hold is repaired with buffers. The kit's delay cells give more delay per cell, but they are among the
