@@ -169,3 +169,23 @@ not reached.
      - 21,563 after the first pass
      - not read
      - route-7.rst
+   * - route-8
+     - 61d7853, `make signoff` from a clean checkout
+     - GDS, whole sign-off and own checks
+     - +7.5
+     - 0
+     - -37.4 ps at SS at sign-off, 376 port hold endpoints, from a stale reference pin in the flow's constraints
+     - 0
+     - 0 at sign-off (routing, and drc on 66 of 330 windows)
+     - 8,703
+     - route-8.rst
+   * - route-9
+     - b70092e, `make signoff` from a clean checkout, on the outline fixed at RTL freeze
+     - global routing, stopped there once route-8 showed the stale reference pin
+     - -17.6 at the tree
+     - -45.1 at the tree
+     - not reached
+     - not reached
+     - not routed
+     - not read
+     - none (route-8.rst names the cause)
