@@ -189,3 +189,13 @@ not reached.
      - not routed
      - not read
      - none (route-8.rst names the cause)
+   * - route-10
+     - a1989c3, `make signoff` from a clean checkout, on the outline fixed at RTL freeze
+     - GDS, whole sign-off and own checks
+     - +4.7
+     - 0
+     - +0.7 ps at FF at sign-off, every mode
+     - 0
+     - 0 at sign-off (routing, and drc on 66 of 330 windows)
+     - 8,821
+     - route-10.rst

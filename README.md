@@ -10,43 +10,43 @@ stacks, an AXI4-Lite control port, an IEEE 1149.1 TAP and a March C- memory BIST
 
 ![layout](doc/images/layout.png)
 
-The GDS of run route-8, 213 x 143 um, M2 to M9 drawn: the eight 256x64 and four 128x64 macros stand in
+The GDS of run route-10, 208 x 140 um, M2 to M9 drawn: the eight 256x64 and four 128x64 macros stand in
 two rows along the north and south edges, with the two 64x28 macros in the west corners, and the logic
-fills the band between the rows (runs/route-8.rst).
+fills the band between the rows (runs/route-10.rst).
 
 ## Targets and results
 
-Figures come from run route-8: `make signoff` on a clean checkout of commit 61d7853, which rebuilt the
-block from the RTL through a whole detailed route, the ECO stage and the GDS, ran the whole
-`signoff run signoff/beryl_btb.toml --record` in every mode (main figures in runs/signoff.csv, which that
-command writes) and the project's own checks (runs/route-8.rst). The block is not signed off: the verdict
-was SIGNOFF FAIL, and the misses that stand are listed in signoff/pending.
+Figures come from run route-10: `make signoff` on a clean checkout of commit a1989c3, on the outline fixed
+at RTL freeze, which rebuilt the block from the RTL through a whole detailed route, the ECO stage and the
+GDS, ran the whole `signoff run signoff/beryl_btb.toml --record` in every mode (main figures in
+runs/signoff.csv, which that command writes) and the project's own checks (runs/route-10.rst). The block
+is not signed off: the verdict was SIGNOFF FAIL, and the misses that stand are listed in signoff/pending.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock at SS (0.63 V, 100 C) | 1.176 ns, setup slack not negative, every mode | +7.5 ps at SS in func, capture and mbist, +120.3 ps in shift | route-8 sign-off |
-| hold | not negative at SS, TT and FF | missed in every mode: -37.4 ps at SS, -31.3 ps at TT and -26.6 ps at FF, worst from fetch_req_addr[28] to its port register, 376 endpoints at SS; the flow's constraints counted port delays from a register 117 ps late, which commit a1989c3 corrects | route-8 sign-off |
-| clock skew at port registers | within 5% of the period (58.8 ps) or 30 ps of the mean | every port register within 39.0 ps of the clk mean at SS | route-8 sign-off |
-| macro clock pins | clocked with their registers | 6.1 ps before to 17.1 ps after the register mean at SS | route-8, own clock report |
-| clock slew | at most 60 ps | 40.9 ps | route-8 sign-off |
-| lookups, two threads | at least 1,000 per 1,000 cycles | 1,000 | route-8 sign-off, bench workload |
-| lookups, one thread | at least 1,000 per 1,000 cycles | 1,000 | route-8 sign-off, bench workload |
-| bubbles per taken prediction (x100) | at most 200 | 200 | route-8 sign-off, bench workload |
-| fill lines predecoded | at least 1,000 per 1,000 cycles | 1,000 | route-8 sign-off, bench workload |
+| clock at SS (0.63 V, 100 C) | 1.176 ns, setup slack not negative, every mode | +4.7 ps at SS in func, capture and mbist, +37.2 ps in shift | route-10 sign-off |
+| hold | not negative at SS, TT and FF | +10.3 ps at SS, +5.0 ps at TT and +0.7 ps at FF, every mode | route-10 sign-off |
+| clock skew at port registers | within 5% of the period (58.8 ps) or 30 ps of the mean | missed: 61.0 ps at SS, 50 of 1,019 port registers over the bar in func, the earliest of the prediction port at 324.3 ps against a mean of 385.3 ps | route-10 sign-off |
+| macro clock pins | clocked with their registers | 5.9 ps before to 27.7 ps after the register mean at SS | route-10, own clock report |
+| clock slew | at most 60 ps | 54.0 ps | route-10 sign-off |
+| lookups, two threads | at least 1,000 per 1,000 cycles | 1,000 | route-10 sign-off, bench workload |
+| lookups, one thread | at least 1,000 per 1,000 cycles | 1,000 | route-10 sign-off, bench workload |
+| bubbles per taken prediction (x100) | at most 200 | 200 | route-10 sign-off, bench workload |
+| fill lines predecoded | at least 1,000 per 1,000 cycles | 1,000 | route-10 sign-off, bench workload |
 | fetch request to prediction | five cycles | five, checked on every request of the redirect run | bench redirect |
-| instances | about 50,000 | 53,105 cells and 14 macros; the tree and global routing inserted 1,648 hold buffers | route-8 |
+| instances | about 50,000 | 54,625 cells and 14 macros; the tree and global routing inserted 3,135 hold buffers | route-10 |
 | RAS_DEPTH | 12 to 24, nearest the planned size | 12 | place-2 |
-| utilization at RTL freeze | 53% | the frozen RTL's cells with scan flops and its macros (14,558 um2) fill 52.8% of the core fixed at freeze, 203.364 x 135.54 um; route-8 ran on the trial core, at 54.4% after routing, and the flow takes the frozen core from commit b70092e on | runs/rtl-freeze.rst, route-8 |
-| SLVT share | at most 25% of cells | 19.9% | route-8, own layout figures |
-| static IR drop | at most 3% per rail | own check: 2.09% on VSS, 1.86% on VDD at 1.25 times the workload (extracted parasitics); sign-off: 2.48% | route-8 |
-| scan chains | 16, lengths within one flop | 693 to 694 flops; the scan shift simulation of the final netlist passes every chain and leaves the 14 macros unchanged | route-8, own checks |
-| reset | no control output unknown after reset | the four-state reset simulation passes, TCK stopped with trst_n asserted included | route-8, own checks |
-| constraints by mode | budgets, derates and exceptions of the specification | sdc, constrained and exceptions pass every item in all four modes | route-8 sign-off |
-| MBIST on the routed netlist | every macro passes | passes on the final netlist from every start | route-8 sign-off, gate simulation |
-| routing, DRC and LVS | clean | routing and LVS pass, and DRC passes on the 66 of 330 windows that the command drew | route-8 sign-off |
-| slew | at most 0.32 ns | one pin over, 0.330 ns at SS, at the end of a 121 um scan hop; every scan_in port now has its buffer | route-8 sign-off |
-| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 caught and 20 of 20 in control logic, with one more of each proved equivalent | route-8 sign-off |
-| coverage | 90% of lines and branches from RTL freeze | 99.1% of lines, 98.8% of branches | route-8 sign-off |
+| utilization at RTL freeze | 53% | the frozen RTL's cells with scan flops and its macros (14,558 um2) fill 52.8% of the core fixed at freeze, 203.364 x 135.54 um, which the flow uses; 57.6% after routing | runs/rtl-freeze.rst, route-10 |
+| SLVT share | at most 25% of cells | 19.2% | route-10, own layout figures |
+| static IR drop | at most 3% per rail | own check: 2.91% on VDD, 1.81% on VSS at 1.25 times the workload (extracted parasitics); sign-off: 2.43% | route-10 |
+| scan chains | 16, lengths within one flop | 693 to 694 flops; the scan shift simulation of the final netlist passes every chain and leaves the 14 macros unchanged | route-10, own checks |
+| reset | no control output unknown after reset | the four-state reset simulation passes, TCK stopped with trst_n asserted included | route-10, own checks |
+| constraints by mode | budgets, derates and exceptions of the specification | sdc, constrained and exceptions pass every item in all four modes | route-10 sign-off |
+| MBIST on the routed netlist | every macro passes | passes on the final netlist from every start | route-10 sign-off, gate simulation |
+| routing, DRC and LVS | clean | routing and LVS pass, and DRC passes on the 66 of 330 windows that the command drew | route-10 sign-off |
+| slew | at most 0.32 ns | three pins over at SS, 0.324 ns at worst, on the buffers of one BIST-mux net whose AO21x2 driver is already SLVT | route-10 sign-off |
+| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 caught and 20 of 20 in control logic, with one more of each proved equivalent | route-10 sign-off |
+| coverage | 90% of lines and branches from RTL freeze | 99.1% of lines, 98.8% of branches | route-10 sign-off |
 
 
 ## Status
@@ -60,24 +60,25 @@ requesting thread in bit 555 and the prefetch request carries pf_req_thread, the
 observation flops capture the macro inputs in test mode and scan_en blocks macro writes, and the
 prediction queues hold six entries.
 
-Open: the block is not signed off. `make signoff` has run from a clean checkout to its end (route-8,
-2 h 45 min on this machine): the flow repeats exactly up to global routing, the router left no violation
-after 1 h 22 min, and setup is met in every mode at every corner. Routing, DRC, LVS, equivalence,
-structure, crossings, placement, macros, the supply grid, power, IR drop, clocks, constraints, coverage,
-mutants and the bench pass, and so do the project's scan shift, reset and layout checks and the own IR
-check. Three checks miss. Hold fails at the input port registers in every mode, because the flow's
-constraints counted port delays from a register behind a clock gate that later took four delay buffers;
-commit a1989c3 reads them after those buffers, and no run of it has reached sign-off yet. One scan input
-misses the slew limit by 10 ps at the end of a long scan hop. The gate simulation of the final netlist
-passes every run, MBIST included, except the bench's review-R3 check (see below). Route-7, the first run
-from a clean checkout, ended in detailed routing when its machine was shut down (runs/route-7.rst).
+Open: the block is not signed off. `make signoff` runs from a clean checkout to its end in under three
+hours on this machine (route-8 and route-10), the flow repeated route-7 exactly up to global routing, and
+the router leaves no violation. On route-10, on the outline fixed at RTL freeze, setup and hold are met in every mode
+at SS, TT and FF. Routing, DRC, LVS, equivalence, structure, crossings, placement, macros, the supply grid,
+power, IR drop, constraints, coverage, mutants and the bench pass, and so do the project's scan shift,
+reset and layout checks and the own IR check. Three checks miss. The clocks check fails on port skew at
+SS, 61.0 ps against 58.8, because the mean arrival rose by 16 ps from route-8 while the earliest port
+registers did not; its cause has not been traced. Three pins of one BIST-mux net miss the slew limit by up
+to 4 ps. The gate simulation of the final netlist passes every run, MBIST included, except the bench's
+review-R3 check (see below). Route-8, on the trial outline, missed hold at the input port registers,
+because the flow's constraints counted port delays from a register behind a clock gate that later took
+four delay buffers; commit a1989c3 reads them after those buffers, and route-10 meets hold. Route-7 ended
+in detailed routing when its machine was shut down (runs/route-7.rst).
 
-The RTL is frozen with its area and outline in runs/rtl-freeze.rst. The flow takes the frozen outline from
-commit b70092e on, since the floorplan's IR estimate now loads the cells with the plan's 80 mW for the
-block less the macros' 33.6 mW, rather than 80 mW on top of the macros, and reads 3.00% on VDD there. No
-run on that outline has reached sign-off yet. The size bar of the locked limits, which plans 100,000
-cells where the requirements plan about 50,000 instances, and the instance count stand in
-signoff/pending.
+The RTL is frozen with its area and outline in runs/rtl-freeze.rst, and the flow uses that outline from
+commit b70092e on. The floorplan's IR estimate loads the cells with the plan's 80 mW for the block less
+the macros' 33.6 mW, rather than 80 mW on top of the macros, and reads 3.00% on VDD there; the own check
+on the routed block reads 2.91%. The size bar of the locked limits, which plans 100,000 cells where the
+requirements plan about 50,000 instances, and the instance count stand in signoff/pending.
 
 Known weaknesses:
 
@@ -92,17 +93,18 @@ Known weaknesses:
   through the shift, which holds only in the RTL, so it fails on every scanned netlist, the final one
   included. It stays in the bench. The project's scan shift simulation checks the property on the netlist
   instead: it loads every macro, shifts all chains and compares every word, and counts enabled macro clock
-  edges (passing on the final database of route-8, failing on a copy with one macro's enables tied high).
-- A whole detailed route takes 1 h 22 min on 14 threads of this machine (16 CPU hours, up to 32.2 GB),
+  edges (passing on the final database of route-10, failing on a copy with one macro's enables tied high).
+- A whole detailed route takes about 1 h 20 min on 14 threads of this machine (16 CPU hours, up to 32 GB),
   most of it in the first three passes, which reroute every window of the die; route-4 took 4 h 13 min on
   a slower machine. On a window of the block the supply grid took about half of the router's time
   (runs/route-3.rst). A reroute after an ECO costs nearly as much, so the ECO stage repairs only by
   threshold-voltage swaps; repair with new cells (ECO_REROUTE=1) has been tried on a window only.
 - The ECO stage repairs slew only by a faster flavour of the driver. A miss that SLVT does not cure, or
   whose driver has less than 40 ps of hold slack, stays until a route repairs it with new cells.
-- The clock trees and global routing needed 1,648 hold buffers in route-8, which takes the instance count
-  6% over the plan with RAS_DEPTH already at its floor. Route-8's flow missed the port hold paths, so a
-  run of commit a1989c3 will add more.
+- The clock trees and global routing needed 3,135 hold buffers in route-10, against 1,648 in route-8,
+  whose flow missed the port hold paths, which takes the instance count 9% over the plan with RAS_DEPTH already at its floor.
+- The own IR check keeps only 0.09 points of margin on VDD on the frozen outline (2.91%), worst at a macro
+  supply pin of the north row.
 - The stitch orders each chain through whole clock-gate groups, and a step between two groups can be long:
   in route-8 a hop of 121 um left one scan input 10 ps over the slew limit. Long hops are not buffered.
 - The SRAM timing rests on the typical-only macro views, so figures on paths through the macros are
