@@ -153,8 +153,8 @@ build/ should be a link to a folder outside the checkout, so that a fresh checko
 
 `make handoff` writes the integration views into build/handoff from the routed database, its GDS and its
 extracted SPEF, and then checks them against the RTL's ports. They were last built and checked from the database
-of route-8 (`make handoff handoff-check-test`, 7 min). Route-8's constraints count port delays from a register
-117 ps after the mean clock arrival (runs/route-8.rst), so its views carry that reference.
+of route-10 (`make handoff handoff-check-test`, 8 min), whose port delays count from the register nearest
+the mean clock arrival.
 
 | file | contents |
 |---|---|
