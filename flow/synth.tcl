@@ -17,6 +17,15 @@ foreach unit $::env(VT_FAST_CONES) {
   lappend fast_modules $module
 }
 
+# macro wrappers
+# The macro wrappers stay separate modules until they are mapped, so that the BIST muxes remain one per
+# macro, behind the index fanout. Flat, the muxes of the shared index and write data merged into one cell
+# per bit that drove both macro rows, and u_uncond[0].macro_addr[4] missed the slew limit at SS.
+set macro_cells [lmap master $::env(MACRO_MASTERS) {string cat t:$master}]
+select -set macro_wrappers {*}$macro_cells
+select -set macro_wrappers @macro_wrappers %m
+setattr -mod -set keep_hierarchy 1 @macro_wrappers
+
 # coarse and fine synthesis
 scratchpad -set flatten.separator .
 set synth_args [concat $::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
@@ -62,13 +71,14 @@ foreach pattern $::env(DONT_USE_CELLS) {
 lappend fast_dont_use -dont_use *_ASAP7_75t_L
 
 log_cmd abc {*}$abc_common {*}$fast_dont_use {*}$fast_modules
-log_cmd abc {*}$abc_common {*}$base_dont_use $::env(DESIGN_NAME)
+log_cmd abc {*}$abc_common {*}$base_dont_use $::env(DESIGN_NAME) @macro_wrappers
 
-# flatten the fast units, naming their cells so that the unit shows in every cell name
+# flatten the fast units and the macro wrappers, naming the units' cells after their unit
 foreach module $fast_modules {
   yosys rename -enumerate -pattern cell% $module/c:*
   setattr -mod -unset keep_hierarchy $module
 }
+setattr -mod -unset keep_hierarchy @macro_wrappers
 flatten
 hierarchy -top $::env(DESIGN_NAME)
 
