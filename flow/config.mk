@@ -59,6 +59,9 @@ export PRE_DETAIL_PLACE_TCL = flow/detail_place_pre.tcl
 export POST_DETAIL_PLACE_TCL = flow/place_check.tcl
 export TNS_END_PERCENT = 100
 export PLACE_REPAIR_ITERATIONS = 200
+# Slew is repaired to 15% under the limit, because the nets into the memories are kept from repair after
+# the clock tree, and in route-10 routing took three pins of one such net 4 ps over the limit.
+export SLEW_MARGIN = 15
 
 # clock tree
 # Every stage from here on loads the slow and the fast corner (flow.mk passes CORNERS). The tree is built
@@ -70,6 +73,7 @@ export POST_CTS_TCL = flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
+export CLOCK_GATE_TOLERANCE = 20
 export HOLD_SLACK_MARGIN = 5
 export CTS_SETUP_MARGIN = 20
 export CTS_TNS_END_PERCENT = 30

@@ -188,7 +188,8 @@ puts "Clock tree: $kept nets into the macros kept free of repair"
 # beyond the port skew bar (route-2: 112 output registers of the prediction port 70 ps late).
 source scripts/port_registers.tcl
 
-proc clocks_port_register { gate port_pins } {
+proc gate_registers { gate } {
+  set pins {}
   set nets [list [output_net $gate]]
   while { [llength $nets] > 0 } {
     set nets [lassign $nets net]
@@ -202,12 +203,18 @@ proc clocks_port_register { gate port_pins } {
       set load [$iterm getInst]
       if { [buffer_like $load] } {
         lappend nets [output_net $load]
-      } else {
-        set pin [sta::find_pin "[$load getName]/[[$iterm getMTerm] getName]"]
-        if { $pin != "NULL" && [dict exists $port_pins [get_full_name $pin]] } {
-          return 1
-        }
+      } elseif { [[$load getMaster] isSequential] } {
+        lappend pins [sta::find_pin "[$load getName]/[[$iterm getMTerm] getName]"]
       }
+    }
+  }
+  return $pins
+}
+
+proc clocks_port_register { gate port_pins } {
+  foreach pin [gate_registers $gate] {
+    if { [dict exists $port_pins [get_full_name $pin]] } {
+      return 1
     }
   }
   return 0
@@ -233,6 +240,63 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Clock tree: $delayed delay buffers ahead of clock gates, $kept_gates gates of port registers left undelayed"
+detailed_placement
+
+# early clock gates
+# The tree builder balances the clock pins of the gates only coarsely, and in route-10 whole gated groups
+# came up to 54 ps ahead of the free registers, among them the 112 output registers of the prediction port,
+# which then missed the port skew bar. A gate whose registers arrive more than CLOCK_GATE_TOLERANCE ahead of
+# the mean of the free registers of clk takes a delay buffer ahead of its clock pin, one a pass.
+
+proc mean_arrival { pins } {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+  }
+  expr { $sum / [llength $pins] }
+}
+
+set gate_groups {}
+set gated {}
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    set pins [gate_registers $inst]
+    if { [llength $pins] > 0 } {
+      lappend gate_groups $inst $pins
+      foreach pin $pins {
+        dict set gated [get_full_name $pin] 1
+      }
+    }
+  }
+}
+set free {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  if { ![dict exists $gated [get_full_name $pin]] } {
+    lappend free $pin
+  }
+}
+estimate_parasitics -placement
+set target [mean_arrival $free]
+set tolerance $::env(CLOCK_GATE_TOLERANCE)
+set balanced 0
+for { set pass 0 } { $pass < 6 } { incr pass } {
+  set early 0
+  foreach {gate pins} $gate_groups {
+    if { $target - [mean_arrival $pins] > $tolerance } {
+      set name "clock_gate_balance_[incr balanced]"
+      insert_buffer -load_pins [sta::find_pin "[$gate getName]/CLK"] -buffer_cell $::env(CLOCK_DELAY_CELL) \
+        -buffer_name $name -net_name $name
+      incr early
+    }
+  }
+  puts [format "Clock tree: pass %d, %d clock gates over %.0f ps ahead of the free registers at %.1f ps" \
+    $pass $early $tolerance $target]
+  if { $early == 0 } {
+    break
+  }
+  estimate_parasitics -placement
+}
+puts "Clock tree: $balanced balancing buffers ahead of early clock gates"
 detailed_placement
 
 # constraints on the built tree
