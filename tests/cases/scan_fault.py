@@ -2,7 +2,9 @@
 'stuck' ties the scan input of the middle flop of chain 5 low. The fault 'lengths' moves two flops from the
 middle of chain 7 to the end of chain 8, so the chains differ by four flops and still shift. The fault
 'macro_write' drives the write and chip enables of one 256x64 macro from a new tie-high cell, so the macro
-writes at every clock edge of a scan shift."""
+writes at every clock edge of a scan shift. The fault 'shift_enable' takes scan_en off the gates that drive the
+write and chip enables of one 256x64 macro, so the macro works as before in functional use and in MBIST, but
+is written during a scan shift whenever the logic in front of it asks."""
 
 import argparse
 import os
@@ -21,8 +23,52 @@ def chain_flops(block, chain):
 
 
 def reconnect(iterm, net):
+    # the flow marks the nets on macro pins dont_touch, which refuses the edit
+    if iterm.getNet() is not None:
+        iterm.getNet().setDoNotTouch(False)
     iterm.disconnect()
     iterm.connect(net)
+
+
+def first_macro(block):
+    return min((inst for inst in block.getInsts() if inst.getMaster().getName() == "fakeram_256x64"),
+               key=lambda inst: inst.getName())
+
+
+def scan_enable_nets(block):
+    """Every net of the scan_en tree, with the number of inversions from the port modulo two."""
+    start = block.findBTerm("scan_en").getNet()
+    parity = {start.getName(): 0}
+    waiting = [start]
+    while waiting:
+        net = waiting.pop()
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            if not iterm.isInputSignal() or not re.match(r"(BUF|HB|INV)", inst.getMaster().getName()):
+                continue
+            output = next(term for term in inst.getITerms() if term.isOutputSignal()).getNet()
+            if output is not None and output.getName() not in parity:
+                parity[output.getName()] = parity[net.getName()] ^ inst.getMaster().getName().startswith("INV")
+                waiting.append(output)
+    return parity
+
+
+def gate_behind(iterm):
+    """The first cell in front of a pin that is not a buffer."""
+    driver = chain_def.driver_of(iterm.getNet())
+    while driver is not None and re.match(r"(BUF|HB)", driver.getInst().getMaster().getName()):
+        driver = chain_def.driver_of(driver.getInst().findITerm("A").getNet())
+    return driver.getInst() if driver is not None else None
+
+
+def tie_net(block, db, level):
+    kind = {"high": "TIEHI", "low": "TIELO"}[level]
+    master = next(master for library in db.getLibs() for master in library.getMasters()
+                  if master.getName().startswith(kind))
+    tie = odb.dbInst.create(block, master, f"scan_fault_tie_{level}")
+    net = odb.dbNet.create(block, f"scan_fault_{level}")
+    next(iterm for iterm in tie.getITerms() if iterm.isOutputSignal()).connect(net)
+    return net
 
 
 def port_feed(block, chain):
@@ -40,7 +86,7 @@ def port_feed(block, chain):
 parser = argparse.ArgumentParser()
 parser.add_argument("--odb", required=True)
 parser.add_argument("--out", required=True)
-parser.add_argument("--fault", required=True, choices=["stuck", "lengths", "macro_write"])
+parser.add_argument("--fault", required=True, choices=["stuck", "lengths", "macro_write", "shift_enable"])
 args = parser.parse_args()
 
 db = odb.dbDatabase.create()
@@ -55,16 +101,31 @@ if args.fault == "stuck":
     reconnect(victim.findITerm("SI"), low)
     print(f"scan fault: SI of {chain_def.netlist_name(victim)} in chain 5 tied low")
 elif args.fault == "macro_write":
-    macro = min((inst for inst in block.getInsts() if inst.getMaster().getName() == "fakeram_256x64"),
-                key=lambda inst: inst.getName())
-    master = next(master for library in db.getLibs() for master in library.getMasters()
-                  if master.getName().startswith("TIEHI"))
-    tie = odb.dbInst.create(block, master, "scan_fault_tie_high")
-    high = odb.dbNet.create(block, "scan_fault_high")
-    next(iterm for iterm in tie.getITerms() if iterm.isOutputSignal()).connect(high)
+    macro = first_macro(block)
+    high = tie_net(block, db, "high")
     for pin in ("we_in", "ce_in"):
         reconnect(macro.findITerm(pin), high)
     print(f"scan fault: we_in and ce_in of {chain_def.netlist_name(macro)} tied high")
+elif args.fault == "shift_enable":
+    macro = first_macro(block)
+    tree = scan_enable_nets(block)
+    ties = {}
+    for pin in ("we_in", "ce_in"):
+        gate = gate_behind(macro.findITerm(pin))
+        taps = [iterm for iterm in gate.getITerms() if iterm.isInputSignal() and iterm.getNet() is not None
+                and iterm.getNet().getName() in tree] if gate is not None else []
+        if not taps:
+            print(f"scan fault: FAIL no scan_en input on the gate in front of {pin} of {chain_def.netlist_name(macro)}")
+            sys.exit(1)
+
+        # the gate then sees scan_en as 0 whatever the port does
+        for iterm in taps:
+            level = "high" if tree[iterm.getNet().getName()] else "low"
+            if level not in ties:
+                ties[level] = tie_net(block, db, level)
+            reconnect(iterm, ties[level])
+            print(f"scan fault: {chain_def.netlist_name(gate)} {iterm.getMTerm().getName()} in front of {pin} of "
+                  f"{chain_def.netlist_name(macro)} moved from scan_en to a tie {level}")
 else:
     seven = chain_flops(block, 7)
     eight = chain_flops(block, 8)
