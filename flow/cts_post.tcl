@@ -256,25 +256,24 @@ proc mean_arrival { pins } {
   expr { $sum / [llength $pins] }
 }
 
+# Gates of tck are left alone, since tck has its own tree and no paths to clk.
+set on_clk {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  dict set on_clk [get_full_name $pin] $pin
+}
 set gate_groups {}
-set gated {}
 foreach inst [$block getInsts] {
   if { [string match ICG* [[$inst getMaster] getName]] } {
     set pins [gate_registers $inst]
-    if { [llength $pins] > 0 } {
+    if { [llength $pins] > 0 && [dict exists $on_clk [get_full_name [lindex $pins 0]]] } {
       lappend gate_groups $inst $pins
       foreach pin $pins {
-        dict set gated [get_full_name $pin] 1
+        dict unset on_clk [get_full_name $pin]
       }
     }
   }
 }
-set free {}
-foreach pin [all_registers -clock clk -clock_pins] {
-  if { ![dict exists $gated [get_full_name $pin]] } {
-    lappend free $pin
-  }
-}
+set free [dict values $on_clk]
 estimate_parasitics -placement
 set target [mean_arrival $free]
 set tolerance $::env(CLOCK_GATE_TOLERANCE)
