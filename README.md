@@ -10,9 +10,10 @@ stacks, an AXI4-Lite control port, an IEEE 1149.1 TAP and a March C- memory BIST
 
 ![layout](doc/images/layout.png)
 
-The GDS of run route-10, 208 x 140 um, M2 to M9 drawn: the eight 256x64 and four 128x64 macros stand in
-two rows along the north and south edges, with the two 64x28 macros in the west corners, and the logic
-fills the band between the rows (runs/route-10.rst).
+The final database of run route-10, 208 x 140 um, with the standard cells coloured by unit and the supply
+grid and fill left out. The eight 256x64 and four 128x64 macros stand in two rows along the north and south
+edges, with the two 64x28 macros in the west corners, and the logic fills the band between the rows
+(runs/route-10.rst). A cell that the netlist names without a unit takes the unit of most of its loads.
 
 ## Targets and results
 
@@ -136,7 +137,7 @@ OpenROAD-flow-scripts. Only SIGNOFF PASS from `signoff` signs the block off.
 
 | command | what it does |
 |---|---|
-| `signoff run signoff/beryl_btb.toml --only lock,design,bench,goals,coverage,mutants,faults --out build/signoff/test` | the test command (`make test`): lock, design, every bench run, the throughput goals, coverage, the mutants and the planted macro fault |
+| `signoff run signoff/beryl_btb.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff/test` | the test command (`make test`): lock, design, every bench run, coverage, the mutants and the planted macro fault; the throughput goals are judged with the locked die-area goal in the whole run, which alone has the layout |
 | `make model` | the reference model against the RTL on three seeds |
 | `make synth`, `make floorplan`, `make place` | the flow up to a placed database in build/flow |
 | `make cts`, `make route`, `make eco`, `make gds` | the flow on from placement to the clock trees, the routed database, the timing ECO on it and the GDS; `ROUTE_LAST_PASS=N` ends detailed routing after pass N, `ECO=0` leaves the ECO stage out and `ECO_REROUTE=1` lets it add cells and route them |
