@@ -564,32 +564,310 @@ A cleared thread enable masks that thread's candidates and its training, and a c
 TAP and MBIST
 -------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures 0001. Registers shift from bit 0. tdo and tdo_en change on the falling edge of tck.
+The TAP is a block-level IEEE 1149.1 test access port on tck, which starts the memory test and reads its result. Its controller, instruction register and MBIST_CTRL are cleared asynchronously by trst_n and stay out of the scan chains.
+
+Test access port
+~~~~~~~~~~~~~~~~
+
+The controller has the 16 states of the standard and moves on each rising edge of tck under tms. Five rising edges with tms high take it to Test-Logic-Reset from any state. The instruction register has 4 bits and captures 0001 in Capture-IR. Every register shifts from bit 0, with tdi entering at its top bit and tdo showing bit 0. A new instruction takes effect at the rising edge of tck that leaves Update-IR. In Test-Logic-Reset the instruction becomes IDCODE at each rising edge of tck, and trst_n sets it at once. The data registers share one shift register, which trst_n clears. tdo and tdo_en are registered on the falling edge of tck. tdo_en is high from the first falling edge in Shift-IR or Shift-DR to the first falling edge after leaving it, and tdo is always driven. After trst_n both are 0.
 
 .. list-table::
    :header-rows: 1
 
-   * - instruction
-     - code
+   * - code
+     - instruction
      - data register
+     - length
+   * - 0001
+     - IDCODE, selected in Test-Logic-Reset
+     - IDCODE
+     - 32
+   * - 1000
+     - MBIST_CTRL
+     - MBIST_CTRL
+     - 1
+   * - 1001
+     - MBIST_STATUS
+     - MBIST_STATUS
+     - 16
+   * - 1111 and the 12 other codes
+     - BYPASS
+     - BYPASS
+     - 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - Capture-DR loads
+     - Update-DR does
+     - reset value
    * - IDCODE
-     - 0001, selected by reset
-     - 32 bits, captures IDCODE_VALUE
-   * - MBIST_CTRL
-     - 1000
-     - 1 bit, start. It captures its value and is written on Update-DR.
-   * - MBIST_STATUS
-     - 1001
-     - 16 bits, read only, captured on Capture-DR: bit 0 busy, bit 1 done, bits 15:2 fail of macros 13 to 0
+     - 31:0 IDCODE_VALUE
+     - IDCODE_VALUE
+     - nothing
+     - constant
    * - BYPASS
-     - 1111 and every other code
-     - 1 bit, captures 0
+     - 0
+     - 0
+     - nothing
+     - none
+   * - MBIST_CTRL
+     - 0 start
+     - the start bit
+     - sets start to bit 0 at the rising edge of tck that leaves Update-DR
+     - 0, by trst_n or in Test-Logic-Reset
+   * - MBIST_STATUS
+     - 0 busy, 1 done, 15:2 fail of macros 13 to 0
+     - the status, through a two-flop synchronizer in tck
+     - nothing
+     - 0x0000 from the third rising edge of tck after a core reset has held two clk cycles
 
-The macros are numbered 0 to 7 for unconditional ways 0 to 7, 8 to 11 for conditional macros 0 to 3, and 12 and 13 for return macros 0 and 1. MBIST_CTRL is written only on Update-DR with MBIST_CTRL selected, and it is cleared whenever the TAP is in Test-Logic-Reset, whether trst_n or tms put it there.
+IDCODE_VALUE is a parameter, 32'h1B7B0001 in the delivered netlist. Its fields follow the standard.
 
-The start bit reaches clk through a two-flop synchronizer. While it is 1 and the controller is not done, the controller runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0) on all 14 macros at once, each over its own depth (256, 128 or 64 rows), with solid data. The conditional macros are read through the read port and written through the write port with a full mask. Each macro has a sticky fail bit. A run takes about 2,560 clk cycles. done then stays 1 while start is 1. When start returns to 0 the controller goes idle and clears done, and the fail bits keep their value until the next run starts or a core reset clears them. A start that falls during a run aborts it. busy, done and the fail bits reach tck through two-flop synchronizers, and the fail bits are stable once done is read as 1.
+.. list-table::
+   :header-rows: 1
 
-When a run starts, the core stops issuing, squashes its lookups in flight and its queued predictions, and drops installs already probed and a waiting target rewrite. The install queue is held empty for the whole run, so entries that the predecoder finds meanwhile are never installed. A walk in progress is abandoned. fetch_req_ready and res_ready fall one cycle after the run starts and stay low until the run and the walk after it have ended. A fetch request that transfers in that one cycle is kept, and its thread resumes from it after the walk. A resolution that transfers in that cycle repairs the return stack as usual, but its table updates are lost, since the run rewrites every entry.
+   * - IDCODE bits
+     - field
+     - value
+   * - 31:28
+     - version
+     - 0x1
+   * - 27:12
+     - part number
+     - 0xB7B0
+   * - 11:1
+     - manufacturer identity
+     - 0x000
+   * - 0
+     - fixed
+     - 1
+
+The manufacturer field is 0, which names no JEDEC manufacturer. A chip that needs a registered code sets IDCODE_VALUE before synthesis.
+
+MBIST_CTRL is written only on Update-DR with MBIST_CTRL selected, and it is cleared whenever the TAP is in Test-Logic-Reset, whether trst_n or tms put it there. MBIST_STATUS is read only. Its bits are sampled by the synchronizer on every rising edge of tck and captured in Capture-DR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - MBIST_STATUS bit
+     - name
+     - meaning
+   * - 0
+     - busy
+     - the controller is running a march
+   * - 1
+     - done
+     - the last march completed and start is still 1
+   * - 2 + m
+     - fail m
+     - macro m failed a compare in the last run, sticky
+
+The fail bit of each macro, with its instance and its place in the floorplan, is given below. Positions are the lower-left corners in block coordinates, read from the final database of route-10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - status bit
+     - instance
+     - holds
+     - row
+     - orientation
+     - x, y (um)
+   * - 0
+     - 2
+     - u_uncond[0].u_macro
+     - unconditional way 0
+     - north
+     - MY
+     - 44.064, 95.664
+   * - 1
+     - 3
+     - u_uncond[1].u_macro
+     - unconditional way 1
+     - north
+     - R0
+     - 72.792, 95.664
+   * - 2
+     - 4
+     - u_uncond[2].u_macro
+     - unconditional way 2
+     - north
+     - MY
+     - 118.314, 95.664
+   * - 3
+     - 5
+     - u_uncond[3].u_macro
+     - unconditional way 3
+     - north
+     - R0
+     - 147.042, 95.664
+   * - 4
+     - 6
+     - u_uncond[4].u_macro
+     - unconditional way 4
+     - south
+     - MY
+     - 44.064, 2.160
+   * - 5
+     - 7
+     - u_uncond[5].u_macro
+     - unconditional way 5
+     - south
+     - R0
+     - 72.792, 2.160
+   * - 6
+     - 8
+     - u_uncond[6].u_macro
+     - unconditional way 6
+     - south
+     - MY
+     - 118.314, 2.160
+   * - 7
+     - 9
+     - u_uncond[7].u_macro
+     - unconditional way 7
+     - south
+     - R0
+     - 147.042, 2.160
+   * - 8
+     - 10
+     - u_cond[0].u_macro
+     - conditional ways 0 and 1
+     - north
+     - MY
+     - 89.532, 104.064
+   * - 9
+     - 11
+     - u_cond[1].u_macro
+     - conditional ways 2 and 3
+     - north
+     - R0
+     - 109.944, 104.064
+   * - 10
+     - 12
+     - u_cond[2].u_macro
+     - conditional ways 4 and 5
+     - south
+     - MY
+     - 89.532, 2.160
+   * - 11
+     - 13
+     - u_cond[3].u_macro
+     - conditional ways 6 and 7
+     - south
+     - R0
+     - 109.944, 2.160
+   * - 12
+     - 14
+     - u_return[0].u_macro
+     - return way 0
+     - north-west corner
+     - MY
+     - 2.160, 131.664
+   * - 13
+     - 15
+     - u_return[1].u_macro
+     - return way 1
+     - south-west corner
+     - MY
+     - 2.160, 2.160
+
+Macros 0 to 7 are fakeram_256x64 (16.72 x 42.00 um), 8 to 11 fakeregfile_128x64 (8.36 x 33.60 um) and 12 and 13 fakeram7_64x28 (14.63 x 6.00 um).
+
+The TAP implements these parts of IEEE 1149.1 and leaves out the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the standard
+     - in this TAP
+   * - tck, tms, tdi, tdo and the optional test reset
+     - implemented, with trst_n acting asynchronously
+   * - controller state diagram
+     - implemented
+   * - instruction register capturing 01 in its two low bits
+     - implemented, capturing 0001
+   * - BYPASS on the all-ones code
+     - implemented, and on every code without a register of its own
+   * - IDCODE, selected in Test-Logic-Reset
+     - implemented
+   * - boundary-scan register with EXTEST, SAMPLE and PRELOAD
+     - not implemented, since the block has no chip pins
+   * - INTEST, RUNBIST, CLAMP, HIGHZ and USERCODE
+     - not implemented
+   * - tdo at high impedance outside Shift-IR and Shift-DR
+     - not implemented, tdo is always driven and tdo_en marks when it is valid
+   * - instruction and data registers updated on the falling edge of tck in Update-IR and Update-DR
+     - not implemented, they are updated on the rising edge that leaves those states, half a period later
+
+The block's TAP joins the chip's TAP chain in series. tck, tms and trst_n are shared with the other TAPs of the chain, tdi comes from the TAP before it and tdo goes to the TAP after it or to the chip's TDO pad. tdo_en changes with tdo, so it can enable the pad's driver or select the block in a chain multiplexer. The block adds four bits to the chain's instruction length and, in BYPASS, one bit to its data length.
+
+Memory test
+~~~~~~~~~~~
+
+The start bit reaches clk through a two-flop synchronizer. While it is 1 and the controller is not done, the controller runs March C- on all 14 macros at once, with solid data on every bit. Every element sweeps addresses 0 to 255. A 128x64 takes part in rows 0 to 127 and a 64x28 in rows 0 to 63, so each macro is tested over its own depth and the length of a run is set by the 256x64. The conditional macros are read through the read port and written through the write port with a full mask. Each read is compared in the next cycle, and a mismatch sets the macro's sticky fail bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - order
+     - operations on each address
+     - cycles
+   * - 1
+     - up
+     - write 0
+     - 256
+   * - 2
+     - up
+     - read 0, write 1
+     - 512
+   * - 3
+     - up
+     - read 1, write 0
+     - 512
+   * - 4
+     - down
+     - read 0, write 1
+     - 512
+   * - 5
+     - down
+     - read 1, write 0
+     - 512
+   * - 6
+     - up
+     - read 0
+     - 256
+
+A run has this exact timing. Edge 0 is the rising edge of clk at which the controller leaves idle, which is the third rising edge of clk after the rising edge of tck that sets start, or the fourth when the first synchronizer flop misses it. Cycle n follows edge n.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - clk edge or cycle
+   * - busy rises, and the BIST muxes switch to the controller
+     - edge 0
+   * - fetch_req_ready and res_ready fall
+     - edge 1
+   * - the 2,560 operations of the march, one per cycle
+     - cycles 0 to 2,559
+   * - the last read is compared
+     - cycle 2,560
+   * - busy falls, done rises, the fail bits are final, and the BIST muxes switch back
+     - edge 2,561
+   * - the invalidation walk, one row per cycle
+     - cycles 2,562 to 2,817
+   * - fetch_req_ready and res_ready rise
+     - edge 2,818
+
+busy is therefore high for exactly 2,561 cycles, and fetch_req_ready and res_ready are low for exactly 2,817. busy, done and the fail bits reach tck through two-flop synchronizers, so a Capture-DR sees done from the third rising edge of tck after edge 2,561, or from the fourth when the first synchronizer flop misses it, and the fail bits are stable once done is read as 1. done then stays 1 while start is 1. When start returns to 0 the controller goes idle and clears done, and the fail bits keep their value until the next run starts or a core reset clears them. A start that falls during a run aborts it, and the walk follows.
+
+When a run starts, the core stops issuing, squashes its lookups in flight and its queued predictions, and drops installs already probed and a waiting target rewrite. The install queue is held empty for the whole run, so entries that the predecoder finds meanwhile are never installed. A walk in progress is abandoned. A fetch request that transfers at edge 1 is kept, and its thread resumes from it after the walk. A resolution that transfers at edge 1 repairs the return stack as usual, but its table updates are lost, since the run rewrites every entry.
 
 Resets
 ------

@@ -1,13 +1,11 @@
 """Scan chain definition of a beryl_btb database for hand-off, traced from the scan ports; run with
-openroad -python."""
+openroad -python. With --rst it prints the chain table of a written definition, and plain python3 will do."""
 
 import argparse
 import json
 import os
 import re
 import sys
-
-import odb
 
 CHAINS = 16
 SCAN_CLOCKS = ("clk", "axi_clk")
@@ -154,6 +152,8 @@ def describe_chains(block):
 
 
 def read_block(path):
+    import odb
+
     if not os.path.isfile(path):
         raise ChainError(f"database {path} is missing")
     db = odb.dbDatabase.create()
@@ -164,11 +164,37 @@ def read_block(path):
     return chip.getBlock()
 
 
+def chain_table(definition):
+    """reStructuredText table of the chains, for the integration notes."""
+    lines = [".. list-table::", "   :header-rows: 1", "",
+             "   * - chain", "     - ports", "     - flops", "     - clocks from scan_in", "     - lockup latches",
+             "     - inverts"]
+    for chain in definition["chains"]:
+        clocks = ", then ".join(f"{run['clock']} ({run['flops']})" for run in chain["clock_domains"])
+        latches = ", ".join(f"{latch['instance']} ({latch['clock']}) after flop {latch['after_flop']}"
+                            for latch in chain["lockup_latches"])
+        lines += [f"   * - {chain['chain']}",
+                  f"     - {chain['scan_in']} to {chain['scan_out']}",
+                  f"     - {chain['length']}",
+                  f"     - {clocks}",
+                  f"     - {latches or 'none'}",
+                  f"     - {'yes' if chain['inverting'] else 'no'}"]
+    return "\n".join(lines)
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--odb", required=True)
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--odb")
+    parser.add_argument("--out")
+    parser.add_argument("--rst", metavar="DEFINITION", help="print the chain table of a written definition")
     args = parser.parse_args()
+
+    if args.rst:
+        with open(args.rst) as source:
+            print(chain_table(json.load(source)))
+        return
+    if not args.odb or not args.out:
+        parser.error("--odb and --out are needed to trace a definition")
 
     try:
         block = read_block(args.odb)
