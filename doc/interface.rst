@@ -231,7 +231,7 @@ Every port is a scalar or a packed vector (``input logic [47:0] fetch_req_addr``
      - legal
      - meaning
    * - RAS_DEPTH
-     - 16
+     - 12
      - 12 to 24
      - entries of each thread's return stack
    * - IDCODE_VALUE

@@ -149,7 +149,10 @@ set_propagated_clock [all_clocks]
 # Hold buffers belong on the index sources and the BIST controller outputs. The nets from the last gate
 # before each macro input, the BIST mux or the enable gate after it, are kept untouched. A net that a
 # register drives is left free, because it also carries that register's scan path.
+# The observation flops' parity trees also tap these nets. They get one buffer a net, since repair stops
+# on a kept net when it moves a load (ODB-0372 in route-12).
 set kept 0
+set isolated 0
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
@@ -159,26 +162,35 @@ foreach inst [$block getInsts] {
     if { ![$iterm isInputSignal] || $net == "NULL" || [$net getSigType] == "CLOCK" } {
       continue
     }
+    set load [$iterm getInst]
     while { $net != "NULL" && ![$net isDoNotTouch] } {
       set driver ""
+      set taps {}
       foreach other [$net getITerms] {
         if { [$other isOutputSignal] } {
           set driver [$other getInst]
+        } elseif { [$other getInst] != $load && ![[[$other getInst] getMaster] isBlock] } {
+          lappend taps [sta::find_pin "[[$other getInst] getName]/[[$other getMTerm] getName]"]
         }
       }
       if { $driver == "" || [[$driver getMaster] isSequential] } {
         break
+      }
+      if { [llength $taps] > 0 } {
+        set name "macro_tap_[incr isolated]"
+        insert_buffer -load_pins $taps -buffer_cell $::env(MACRO_TAP_CELL) -buffer_name $name -net_name $name
       }
       $net setDoNotTouch 1
       incr kept
       if { ![buffer_like $driver] } {
         break
       }
+      set load $driver
       set net [[$driver findITerm A] getNet]
     }
   }
 }
-puts "Clock tree: $kept nets into the macros kept free of repair"
+puts "Clock tree: $kept nets into the macros kept free of repair, $isolated with their other loads buffered"
 
 # clock gates short on their enable
 # A gate is clocked a whole subtree ahead of the registers that launch its enable, so its check loses that
