@@ -80,7 +80,7 @@ The plan was reviewed before design work, from the requirements and the plan alo
    * - R3
      - A stuck-at fault on the functional side of a BIST mux (an index, data or enable bit of a macro) is seen by no scan flop, because the macros are not scanned, and MBIST drives the macro through the other mux input.
      - high
-     - 162 observation scan flops beside the macros (10 per 256x64, 18 per 128x64, 5 per 64x28) capture XOR groups of eight macro input pins at the BIST mux outputs. They run on clk, capture only while test_mode is high, are kept through synthesis and the floorplan, and are stitched into the chains. Every macro's enables are forced low while scan_en is high, so that shifting keeps the macro contents and a pattern can preload a macro and read it back.
+     - 162 observation scan flops beside the macros (10 per 256x64, 18 per 128x64, 5 per 64x28) capture XOR groups of eight macro input pins at the BIST mux outputs. They are clocked through a clock gate enabled by test_mode and kept through synthesis, but the floorplan's removal of dead logic takes them out of the layout, so the routed block does not have them. Every macro's enables are forced low while scan_en is high, so that shifting keeps the macro contents and a pattern can preload a macro and read it back.
      - ``+test=review`` (macro contents survive scan shift), and the scan shift simulation
    * - R4
      - One thread runs straight-line code with pred_ready high. Its four-entry prediction queue covers only the four lookups in flight and the port cycle, so it issues four lookups in five cycles, 800 per 1,000 cycles, against one lookup per cycle.

@@ -117,7 +117,7 @@ rst_n and axi_rst_n are each synchronized by two flops in their own domain (``bt
 
 Clock gates are ICGx1_ASAP7_75t_R cells behind the ``btb_clock_gate`` wrapper, with their test enable on scan_en. Every flop of the clk and axi_clk domains is a scan flop, the fill register included. The flow stitches 16 chains (scan_in[15:0] to scan_out[15:0]), ordered after global placement, with a DLLx1 lockup latch wherever a chain passes from one clock to the other. Each chain starts and ends on a flop that no clock gate drives, because scan_in and scan_out make those flops port registers, which must be clocked near the mean arrival. With about 12,800 scan flops the chains hold about 800 flops each, and their lengths differ by at most one flop.
 
-The macros cannot be scanned, so the logic that drives their inputs is observed by 162 observation flops beside the macros. Each captures the XOR of eight macro input pins at the BIST mux outputs (10 flops per 256x64, 18 per 128x64 and 5 per 64x28). They run on clk and take the XOR only while test_mode is high, so they hold 0 in functional use. They are kept through synthesis and through the floorplan's removal of dead logic, since they drive nothing until the chains are stitched. A clock gate enabled by test_mode would leave them unclocked in functional use, and every scan input after them unconstrained. While scan_en is high, every macro's enables (ce and we, or ren and wen) are forced low, so that shifting leaves the macro contents unchanged and patterns can preload a macro and read it back.
+The macros cannot be scanned, so the logic that drives their inputs is observed by 162 observation flops beside the macros. Each captures the XOR of eight macro input pins at the BIST mux outputs (10 flops per 256x64, 18 per 128x64 and 5 per 64x28). They are clocked through a clock gate enabled by test_mode, so they do not toggle in functional use, and they are kept through synthesis. The layout does not hold them yet. They drive nothing until the chains are stitched at placement, so the floorplan's removal of dead logic takes them with their parity trees. Kept there, behind their clock gate they are unclocked in functional use, which leaves every scan input after them unconstrained, and clocked by clk with a hold at 0 outside test mode, their at-speed capture paths through the parity trees missed setup by 9 ps after the tree (run cts-5). While scan_en is high, every macro's enables (ce and we, or ren and wen) are forced low, so that shifting leaves the macro contents unchanged and patterns can preload a macro and read it back.
 
 One MBIST controller in the clk domain runs March C- on all 14 macros at once through the BIST muxes, each over its own depth, and keeps a sticky fail bit per macro. It is started and read through the TAP. A run takes about 2,560 clk cycles (ten operations on each of 256 addresses), and the invalidation walk follows it.
 

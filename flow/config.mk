@@ -33,7 +33,6 @@ export MACRO_CHANNEL_UM = 12
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export FOOTPRINT_TCL = flow/pins.tcl
-export PRE_FLOORPLAN_TCL = flow/floorplan_pre.tcl
 export POST_FLOORPLAN_TCL = flow/floorplan_post.tcl
 export MACRO_PLACEMENT_TCL = flow/macro_place.tcl
 export POST_MACRO_PLACE_TCL = flow/macro_check.tcl
