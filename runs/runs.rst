@@ -199,3 +199,53 @@ not reached.
      - 0 at sign-off (routing, and drc on 66 of 330 windows)
      - 8,821
      - route-10.rst
+   * - cts-4
+     - 79f7e8f, tree stage from route-10's placement
+     - clock trees
+     - +1.0 at the tree
+     - 0 at the tree
+     - 2,489 hold buffers at the tree
+     - not reached
+     - not routed
+     - not read
+     - cts-4.rst
+   * - route-11
+     - 79f7e8f, `make signoff` from a clean checkout
+     - first pass of detailed routing, stopped there to free memory for route-12
+     - -11.4 at global route
+     - -164.6 at global route
+     - 2,615 and 147 hold buffers at the tree and global route
+     - 0
+     - not read
+     - not read
+     - route-11.rst
+   * - route-12
+     - b24defd, `make signoff` from a clean checkout, with the observation flops kept
+     - clock trees, stopped by ODB-0372 in their repair
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - not read
+     - cts-5.rst
+   * - cts-5
+     - 2de26f1 to placement and 38638e4's tree stage, observation flops kept
+     - clock trees
+     - -9.2 at the tree, on an observation flop
+     - -33.6 at the tree
+     - not read
+     - not reached
+     - not routed
+     - not read
+     - cts-5.rst
+   * - route-13
+     - 38638e4, `make signoff` from a clean checkout, observation flops kept
+     - clock trees, stopped once cts-5 showed the setup cost
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - not read
+     - cts-5.rst
