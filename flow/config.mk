@@ -93,10 +93,11 @@ export GRT_TNS_END_PERCENT = 10
 # A small setup margin covers the difference between the flow's extraction and sign-off's. A swapped cell
 # keeps 40 ps of slack on the other check, several times what one flavour step moves a stage at SS or FF.
 # New cells and routes are left out unless ECO_REROUTE is 1, because a reroute of this block costs as much
-# as its detailed route.
+# as its detailed route. Route-14's six setup rounds still swapped four cells in the last and ended 0.03 ps
+# short, so ten rounds are allowed.
 export ECO_SETUP_MARGIN = 5
 export ECO_SWAP_GUARD = 40
-export ECO_SWAP_ROUNDS = 6
+export ECO_SWAP_ROUNDS = 10
 export ECO_REROUTE ?= 0
 
 # finishing

@@ -138,6 +138,33 @@ proc vt_swap_rounds { block corner check margin guard swap_file } {
           break
         }
       }
+
+      # A hold path from one register straight into the next, such as a short scan hop, has no cell to
+      # slow, so its launch register, or else its capture register, takes the slower flavour where its
+      # own setup slack covers it (route-14: a scan input 2.9 ps short at FF).
+      if { !$faster && $count == 0 && [llength $pins] >= 3 } {
+        set candidates {}
+        foreach pin [list [lindex $pins 1] [lindex $pins end]] {
+          if { [$pin is_top_level_port] } {
+            continue
+          }
+          set register [[sta::sta_to_db_pin $pin] getInst]
+          if { [[$register getMaster] isSequential] } {
+            set setup_pin [expr { $pin == [lindex $pins 1] ? $pin : [sta::find_pin "[$register getName]/D"] }]
+            lappend candidates $register $setup_pin
+          }
+        }
+        foreach {register setup_pin} $candidates {
+          set other [other_flavour [$register getMaster] 0]
+          if { $other == "NULL" || [dict exists $chosen [$register getName]] || $setup_pin == "NULL" } {
+            continue
+          }
+          if { [get_property $setup_pin slack_max] >= $guard } {
+            dict set chosen [$register getName] $other
+            break
+          }
+        }
+      }
     }
     puts "ECO: $corner $check round $round, [llength $paths] endpoints within the margin, [dict size $chosen] cells swapped"
     if { [dict size $chosen] == 0 } {
