@@ -249,3 +249,23 @@ not reached.
      - not routed
      - not read
      - cts-5.rst
+   * - route-14
+     - 299a1c3, `make signoff` from a clean checkout, moved to 5d449d1 before its sign-off
+     - GDS, whole sign-off and own checks
+     - -0.03 at sign-off, one endpoint
+     - -0.03
+     - -2.9 ps at FF at sign-off, one scan hop
+     - 0
+     - 0 at sign-off (routing, and drc on the windows drawn)
+     - 8,888
+     - route-14.rst
+   * - route-15
+     - 46531fc, `make signoff` from a clean checkout, build primed with route-14's databases through detailed routing
+     - ECO, GDS, whole sign-off and own checks
+     - +5.5 at sign-off
+     - 0
+     - +3.0 ps at FF at sign-off, every mode
+     - 0
+     - 0 at sign-off (routing, and drc on the windows drawn)
+     - 8,888
+     - route-14.rst
