@@ -456,7 +456,7 @@ The kit's SRAM macros have a typical view only. Their timing is derated by 10% e
 
 The following were not run, or did not pass, in route-15:
 
-* The release run of sign-off, with the release bars, was started on route-15's database but had not ended when this was written.
+* The release run of sign-off on route-15's database, with the release bars, passed (SIGNOFF PASS, 30 checks).
 * DRC ran on 59 of the die's 294 windows. ASAP7 has no LVS deck, so LVS traced the metal and vias to the cell pins without extracting devices. The kit has no antenna rules.
 * Equivalence was proved with scan_en and test_mode at 0 only. The chains were checked by the project's shift simulation, and no test patterns were generated or graded for fault coverage.
 * Power was not measured at FF, for MBIST at TT, or in shift and capture mode. IR drop was not analysed in shift mode, for any bump alignment other than the one above, or for any orientation but R0.

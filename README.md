@@ -85,7 +85,6 @@ Open:
   but not in the layout. They drive nothing until the chains are stitched, so the floorplan's dead logic
   removal takes them. Kept and clocked by clk, their at-speed capture paths through the parity trees cost
   the macro input paths their setup margin (runs/cts-5.rst). A design change is needed.
-- Release 1.0: the release run of sign-off on route-15's database had not ended when this was written; it must pass before the release is made.
 
 Known weaknesses:
 
@@ -121,7 +120,7 @@ the sign-off configuration with the locked limits and an empty pending list, the
 integration notes (doc/integration.rst) with the TAP and MBIST register map in the interface
 specification, and the run records. The hand-off views (GDS, LEF, Liberty at SS, TT and FF, the netlist
 with and without supplies, SPEF, the SDC of each mode and the chain definition) are built from the final
-database by `make handoff` and are not committed. The block is signed off by route-15's whole run. The release run of sign-off (`signoff run signoff/beryl_btb.toml --release`) was started on route-15's database beside it, with the layout, bench and gate checks passing, but it had not ended when this was written, so the release itself is not yet made. What is closed, what is open and the known
+database by `make handoff` and are not committed. The release run of sign-off on route-15's database, `signoff run signoff/beryl_btb.toml --release`, gave SIGNOFF PASS at beryl_btb with the release bars: 30 checks pass (record among them), and frozen, antenna, rebuilt and levels do not apply. What is closed, what is open and the known
 weaknesses are listed under Status. `make signoff` from scratch took 2 h 56 min on a machine of 15 cores
 and 48 GB (route-14), and from the routed database 50 min (route-15).
 
