@@ -569,7 +569,7 @@ The locked limits give 100,000 synthesized cells, which sign-off reads as a plan
 Planned size from the routed block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first estimate was corrected by route-14 (55,212 placed cells, without the observation flops) and again by route-16, the run of release 1.1, at RAS_DEPTH 12. Its synthesized netlist has 49,902 cells and the 14 macros, and its final database holds 58,657 placed cells, which is the planned size from now on, about 17% over the requirements' figure of about 50,000. The table counts the cells of the final database of route-16 (``scripts/size_breakdown.py``).
+The first estimate was corrected by route-14 (55,212 placed cells, without the observation flops) and again by route-16, the first run of release 1.1, at RAS_DEPTH 12. Its synthesized netlist has 49,902 cells and the 14 macros, and its final database holds 58,657 placed cells, which is the planned size from now on, about 17% over the requirements' figure of about 50,000. The table counts the cells of the final database of route-16 (``scripts/size_breakdown.py``). Route-18, the run of record of release 1.1, gives the same table cell for cell, because its DRC repair reroutes one net and adds no cell.
 
 .. list-table::
    :header-rows: 1

@@ -148,3 +148,5 @@ Not run
 No run of record was made with the repair of _06816_: it needs ``make signoff`` from a clean checkout
 (about 3 h 20 min with the DRC stage), with the pending rows of routing and drc removed first. The release
 run, the further DRC draws, the hand-off views and the chain table of 1.1 wait for it.
+
+That run was made afterwards as route-18 (runs/route-18.rst).

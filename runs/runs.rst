@@ -309,3 +309,13 @@ not reached.
      - 68 corner spacings and a short at sign-off's routing check, 24 in drc's windows drawn, LVS short; the flow then rerouted _06816_ alone
      - 9,292
      - route-17.rst
+   * - route-18
+     - 05144e6, `make signoff` from a clean checkout with an empty build folder, the DRC repair of _06816_ alone with every other net held
+     - GDS, whole sign-off and own checks, release run
+     - +10.0 at sign-off
+     - 0
+     - +3.4 ps at FF at sign-off, every mode
+     - 0
+     - 0 at sign-off (routing, and drc on the 196 windows of ten draws)
+     - 9,292
+     - route-18.rst

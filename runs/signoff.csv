@@ -15,7 +15,7 @@ beryl_btb,hold_slack_ns,0.00342
 beryl_btb,max_delays_ns,1.176
 beryl_btb,period_ns,1.176
 beryl_btb,power_mw,92.9755
-beryl_btb,setup_slack_ns,0.01001
+beryl_btb,setup_slack_ns,0.010009
 beryl_btb,synth_cells,49902
 beryl_btb,timed_endpoints,100095
-beryl_btb,wire_length_um,590576
+beryl_btb,wire_length_um,590575

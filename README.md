@@ -10,66 +10,60 @@ stacks, an AXI4-Lite control port, an IEEE 1149.1 TAP and a March C- memory BIST
 
 ![layout](doc/images/layout.png)
 
-The final database of route-16, the run of release 1.1, 208 x 140 um, with the standard cells coloured by
-unit and the supply grid and fill left out. The eight 256x64 and four 128x64 macros stand in two rows
-along the north and south edges, with the two 64x28 macros in the west corners, and the logic fills the
-band between the rows. The observation flops of the macro inputs, the last XOR cells of their parity
-trees, the tap buffers on the macro pin nets and the observation clock delay buffers are drawn in magenta,
-at the macro pin edges and in the channels. A cell that the netlist names without a unit takes the unit
-of most of its loads.
+The final database of route-18, the run of record of release 1.1, 208 x 140 um, with the standard cells
+coloured by unit and the supply grid and fill left out. The eight 256x64 and four 128x64 macros stand in
+two rows along the north and south edges, with the two 64x28 macros in the west corners, and the logic
+fills the band between the rows. The observation flops of the macro inputs, the last XOR cells of their
+parity trees, the tap buffers on the macro pin nets and the observation clock delay buffers are drawn in
+magenta, at the macro pin edges and in the channels. A cell that the netlist names without a unit takes the
+unit of most of its loads.
 
 ## Releases
 
 | release | commit | run | verdict | what changed |
 |---|---|---|---|---|
 | 1.0 | 9415ebe (built from 46531fc) | route-15 | SIGNOFF PASS, and the release run passed (30 checks) | first signed-off block; the observation flops of review R3 are not in its layout |
-| 1.1 | f4919c0 (run from a clean checkout of fcfeb65, moved forward before routing) | route-16 | SIGNOFF FAIL on one M3 spacing marker (routing, drc); not signed off; route-17's repair of it failed sign-off too | the 162 observation flops of review R3 in the layout, timed at speed, with scan capture patterns and new checks |
+| 1.1 | 05144e6 | route-18 | SIGNOFF PASS, and the release run passed (30 checks) | the 162 observation flops of review R3 in the layout, timed at speed, with scan capture patterns and new checks, and a reroute of the net of the router's one missed spacing marker ahead of the ECO stage |
 
-Release 1.0 stays buildable from its own commit with `make signoff`. Release 1.1 is not signed off: its
-run of record kept every margin of 1.0 and met every target but a clean route: detailed routing left one M3
-corner-to-corner spacing marker, which stands in signoff/pending, and the release run was therefore not
-run. Three repairs of all the router's markers between two nets were tried (runs/route-17.rst): one was
-stopped as too slow, and two left more markers than they removed. A fourth, which routes only the net of
-sign-off's marker again, passed sign-off's routing check on a copy of route-16's databases and is now in
-the flow, but no run of record has been made with it.
+Release 1.0 stays buildable from its own commit with `make signoff`, and release 1.1 from 05144e6. Route-16,
+the first run of 1.1, kept every margin of 1.0 but left one M3 corner-to-corner spacing marker that
+detailed routing had not counted. The DRC stage ahead of the ECO stage now routes that net again with
+every other net held (runs/route-17.rst), and route-18 repeated route-16 through detailed routing with it.
 
 ## Targets and results
 
-Figures come from route-16, the run of record of release 1.1: `make signoff SIGNOFF_CORES=14` on a clean
-checkout of commit fcfeb65 with an empty build folder, in the workspace that holds the locked limits, with
-the checkout moved forward to f4919c0 before detailed routing (the later commits change only the own
-checks and the reference model, no input of the flow). Main figures are in runs/signoff.csv, which that
-command writes, and in runs/route-16.rst. The verdict is SIGNOFF FAIL at beryl_btb: 27 checks pass,
-routing and drc fail on one place, and frozen, antenna, rebuilt, levels and record do not apply. Every
-own check passed. The flow of the current commit adds, ahead of the ECO stage, a scan of the routed die with
-the router's checker and a reroute of _06816_, so it no longer builds route-16's final database; its stages
-up to routing repeated route-16's in route-17 (the same router passes and the same scan, runs/route-17.rst).
+Figures come from route-18, the run of record of release 1.1: `make signoff SIGNOFF_CORES=14` on a clean
+checkout of commit 05144e6 with an empty build folder, in the workspace that holds the locked limits, in
+3 h 16 min. Main figures are in runs/signoff.csv, which that command writes, and in runs/route-18.rst. The
+verdict is SIGNOFF PASS at beryl_btb: 29 checks pass, and frozen, antenna, rebuilt, levels and record do
+not apply. Every own check passed. Route-18 repeated route-16 through detailed routing, and its figures
+match route-16's within 0.01 ps but for the one spacing marker that its DRC stage removed.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock at SS (0.63 V, 100 C) | 1.176 ns, setup slack not negative, every mode; at least +5 ps for release 1.1 | +10.0 ps at SS in func, capture and mbist, +29.9 ps in shift | route-16 sign-off |
-| hold | not negative at SS, TT and FF | +13.7 ps at SS, +9.4 ps at TT and +3.4 ps at FF, every mode | route-16 sign-off |
-| clock skew at port registers | within 5% of the period (58.8 ps) or 30 ps of the mean | 27.6 ps at SS and 16.6 ps at FF, no port register over the bar; the earliest is u_select.cond_counter[14] at 326.0 ps against a mean of 353.5 ps at SS | route-16 sign-off |
-| clock slew | at most 60 ps | 40.3 ps, sign-off's clock slew figure | route-16 sign-off |
-| lookups, two threads | at least 1,000 per 1,000 cycles | 1,000 | route-16 sign-off, bench workload |
-| lookups, one thread | at least 1,000 per 1,000 cycles | 1,000 | route-16 sign-off, bench workload |
-| bubbles per taken prediction (x100) | at most 200 | 200 | route-16 sign-off, bench workload |
-| fill lines predecoded | at least 1,000 per 1,000 cycles | 1,000 | route-16 sign-off, bench workload |
-| die area | at most 29,047 um2 (outline fixed at RTL freeze) | 29,047 um2, 207.684 x 139.86 um | route-16 sign-off |
-| instances | about 50,000 | 58,657 cells and 14 macros, the planned size as corrected in the specification's Size section; 2,851 hold buffers | route-16, size breakdown |
+| clock at SS (0.63 V, 100 C) | 1.176 ns, setup slack not negative, every mode; at least +5 ps for release 1.1 | +10.0 ps at SS in func, capture and mbist, +29.9 ps in shift | route-18 sign-off |
+| hold | not negative at SS, TT and FF | +13.7 ps at SS, +9.4 ps at TT and +3.4 ps at FF, every mode | route-18 sign-off |
+| clock skew at port registers | within 5% of the period (58.8 ps) or 30 ps of the mean | 27.6 ps at SS and 16.6 ps at FF, no port register over the bar; the earliest is u_select.cond_counter[14] at 326.0 ps against a mean of 353.5 ps at SS | route-18 sign-off |
+| clock slew | at most 60 ps | 40.3 ps, sign-off's clock slew figure | route-18 sign-off |
+| lookups, two threads | at least 1,000 per 1,000 cycles | 1,000 | route-18 sign-off, bench workload |
+| lookups, one thread | at least 1,000 per 1,000 cycles | 1,000 | route-18 sign-off, bench workload |
+| bubbles per taken prediction (x100) | at most 200 | 200 | route-18 sign-off, bench workload |
+| fill lines predecoded | at least 1,000 per 1,000 cycles | 1,000 | route-18 sign-off, bench workload |
+| die area | at most 29,047 um2 (outline fixed at RTL freeze) | 29,047 um2, 207.684 x 139.86 um | route-18 sign-off |
+| instances | about 50,000 | 58,657 cells and 14 macros, the planned size as corrected in the specification's Size section; 2,851 hold buffers | route-18, size breakdown |
 | RAS_DEPTH | 12 to 24, nearest the planned size | 12 | place-2 |
-| utilization at RTL freeze | 53% | 52.8% of the core fixed at freeze (runs/rtl-freeze.rst); 59.3% after routing | route-16, own layout figures |
-| SLVT share | at most 25% of cells | 17.8% (10,465 of 58,657 cells) | route-16, own layout figures |
-| static IR drop | at most 3% per rail, own check aiming at 2.8% | own check: 1.91% on VDD, 1.73% on VSS at 1.25 times the workload (extracted parasitics); sign-off: 1.81% on VDD, 1.80% on VSS | route-16 |
-| scan chains | 16, lengths within one flop, placement-ordered, lockup latches between clocks | 703 to 704 flops, one lockup latch; the scan shift simulation of the final netlist passes every chain, leaves the 14 macros unchanged, and its 12 capture patterns set all 1,240 functional BIST mux inputs to 0 and 1 and match the synthesized netlist on 135,060 unloaded bits | route-16, own checks |
-| observation flops (review R3) | in the layout, captured at speed | 162 of 162 in the final database, none removed by the floorplan; each holds the parity of its macro pins in the observation simulation of the final netlist | route-16, own checks |
-| reset | no control output unknown after reset | the four-state reset simulation of the final netlist passes | route-16, own checks |
-| constraints by mode | budgets, derates and exceptions of the specification | sdc, constrained and exceptions pass every item in all four modes | route-16 sign-off |
-| MBIST and review checks on the routed netlist | every macro passes | gate simulation passes all 24 runs on the synthesized and final netlists | route-16 sign-off |
-| routing, DRC and LVS | clean | LVS passes; routing and DRC fail on one M3 corner-to-corner spacing marker at (31.53, 80.40) um, DRC on the 59 of 294 windows that the record run drew; ten draws together (seeds 2 to 10 besides the record run's) covered about 196 windows and found no other marker; route-17's repair removed the marker but left 68 corner spacings and a short | route-16 sign-off, route-17 sign-off |
-| slew | at most 0.32 ns | no pin over at any corner; worst 0.305 ns at SS and 0.255 ns at FF | route-16 sign-off |
-| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 caught and 20 of 20 in control logic | route-16 sign-off |
-| coverage | 90% of lines and branches from RTL freeze | 99.1% of lines, 98.8% of branches | route-16 sign-off |
+| utilization at RTL freeze | 53% | 52.8% of the core fixed at freeze (runs/rtl-freeze.rst); 59.3% after routing | route-18, own layout figures |
+| SLVT share | at most 25% of cells | 17.8% (10,465 of 58,657 cells) | route-18, own layout figures |
+| static IR drop | at most 3% per rail, own check aiming at 2.8% | own check: 1.91% on VDD, 1.73% on VSS at 1.25 times the workload (extracted parasitics); sign-off: 1.81% on VDD, 1.80% on VSS | route-18 |
+| scan chains | 16, lengths within one flop, placement-ordered, lockup latches between clocks | 703 to 704 flops, one lockup latch; the scan shift simulation of the final netlist passes every chain, leaves the 14 macros unchanged, and its 12 capture patterns set all 1,240 functional BIST mux inputs to 0 and 1 and match the synthesized netlist on 135,060 unloaded bits | route-18, own checks |
+| observation flops (review R3) | in the layout, captured at speed | 162 of 162 in the final database, none removed by the floorplan; each holds the parity of its macro pins in the observation simulation of the final netlist | route-18, own checks |
+| reset | no control output unknown after reset | the four-state reset simulation of the final netlist passes | route-18, own checks |
+| constraints by mode | budgets, derates and exceptions of the specification | sdc, constrained and exceptions pass every item in all four modes | route-18 sign-off |
+| MBIST and review checks on the routed netlist | every macro passes | gate simulation passes all 24 runs on the synthesized and final netlists | route-18 sign-off |
+| routing, DRC and LVS | clean | routing, DRC and LVS pass; DRC on the 59 of 294 windows that the record run drew, and ten draws together (seeds 2 to 10 besides the record run's) covered 196 windows without a marker; 98 windows were never checked | route-18 sign-off, further DRC draws |
+| slew | at most 0.32 ns | no pin over at any corner; worst 0.305 ns at SS and 0.255 ns at FF | route-18 sign-off |
+| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 caught and 20 of 20 in control logic | route-18 sign-off |
+| coverage | 90% of lines and branches from RTL freeze | 99.1% of lines, 98.8% of branches | route-18 sign-off |
 
 ## Status
 
@@ -83,34 +77,25 @@ blocks macro writes, and the prediction queues hold six entries.
 Closed with release 1.0 (route-15): the block was signed off without the observation flops of review R3,
 which the floorplan's removal of dead logic took out of the layout (runs/route-14.rst, runs/cts-5.rst).
 
-Done for release 1.1 (route-16), not yet signed off: review R3 is covered in the layout. The 162
-observation flops and their parity trees are in the final database, a post-freeze change of the RTL made
-for review R3 and for the capture setup miss of cts-5. The trees are a module of their own, built on the
-macro pin nets, with interleaved groups so that every functional net into the macros changes some parity,
-and the first two pins of each group enter through the last two XOR cells, which the RTL places. The flops
-run on clk and capture in every mode, the tree stage clocks them about 60 ps late, and no chain ends on one
+Closed with release 1.1 (route-18): review R3 is covered in the layout. The 162 observation flops and
+their parity trees are in the final database, a post-freeze change of the RTL made for review R3 and for
+the capture setup miss of cts-5. The trees are a module of their own, built on the macro pin nets, with
+interleaved groups so that every functional net into the macros changes some parity, and the first two
+pins of each group enter through the last two XOR cells, which the RTL places. The flops run on clk and
+capture in every mode, the tree stage clocks them about 60 ps late, and no chain ends on one
 (runs/cts-6.rst). The test structure was reviewed against the requirements and the changed plan, and its
 four serious and three minor findings are in the review table as T1 to T7. The scan shift simulation of
 the final netlist loads, captures and unloads patterns checked against the synthesized netlist, and fails
-on a copy of the final netlist whose index bit of u_uncond[3] is stuck at a BIST mux input. `make signoff`
-from scratch took 2 h 50 min (route-16: 15 cores, 48 GB, 14 threads for routing and sign-off), of which
-detailed routing took 1 h 23 min.
+on a copy of the final netlist whose index bit of u_uncond[3] is stuck at a BIST mux input. Route-16's
+one missed spacing marker is repaired ahead of the ECO stage (runs/route-17.rst). `make signoff` from
+scratch took 3 h 16 min (route-18: 15 cores, 48 GB, 14 threads for routing and sign-off), of which detailed
+routing took 1 h 23 min and the DRC stage 9 min.
 
-Open:
+The release run of sign-off passed on route-18 (30 checks, runs/route-18.rst), ten DRC draws passed on
+196 of the 294 windows, and the hand-off views and the chain definition were built from route-18 and
+checked. signoff/pending is empty.
 
-- Release 1.1 is not signed off. Route-16 left one M3 corner-to-corner spacing marker between the nets
-  _06816_ and net9432 in u_nru (signoff/pending), which the router's own count missed. The router's
-  checker, run on the routed die in 117 tiles, finds it among 65 markers between two nets on the borders of
-  the router's work regions, of which sign-off reports only this one. Rerouting the nets of all 65 was
-  tried three ways (runs/route-17.rst): in the router's incremental mode it read all 3,963 markers of the
-  die as its own and took 20 to 27 minutes a pass, and was stopped; cut after one pass it left 436 shorts;
-  and with every other net held as fixed wiring (route-17, a whole `make signoff`) it removed the marker
-  but left 68 corner spacings and a short against the held wires, which sign-off reported. Rerouting
-  _06816_ alone with every other net held, on a copy of route-16's databases, left nothing that sign-off's
-  routing check reports, and LVS passed; the flow now does that ahead of the ECO stage
-  (flow/drc_repair_nets.txt). A run of record with it has not been made. It needs the pending rows of
-  routing and drc removed first; the release run, the further DRC draws, the hand-off views and the chain
-  table of 1.1 wait for it.
+Open: nothing of release 1.1. The weaknesses below stand.
 
 Known weaknesses:
 
@@ -127,11 +112,13 @@ Known weaknesses:
   figure on top, so the power and IR figures of sign-off are high. The own IR check loads the macros with
   the specification's figure only.
 - Detailed routing ends with its own count at 0 but leaves markers on the borders of its work regions,
-  which the router's checker finds afterwards (route-16: 763 markers, 65 between two nets; sign-off
-  reports one of them). The flow's scan lists them in build/flow/reports/.../5_3_drc_scan_0.txt. The
-  repair routes again only the nets named in flow/drc_repair_nets.txt, which come from sign-off's report
-  of the last run of record, and the router does not keep corner spacing to the held wires, so a changed
-  flow input that moves routing needs the list read again from sign-off.
+  which the router's checker finds afterwards (route-18: 762 markers after the repair, 64 of them between
+  two nets). Sign-off's routing check reports none of them, and the DRC draws checked 196 of the 294
+  windows, so an unchecked window may hold one. The flow's scan lists them in
+  build/flow/reports/.../5_3_drc_scan_1.txt. The repair routes again only the nets named in
+  flow/drc_repair_nets.txt, which come from sign-off's report of route-16, and the router does not keep
+  corner spacing to the held wires, so a changed flow input that moves routing needs the list read again
+  from sign-off.
 - A whole detailed route takes about 1 h 20 min to 1 h 30 min on 14 threads of this machine (16 CPU hours,
   up to 32 GB). A reroute after an ECO costs nearly as much, so the ECO stage repairs only by
   threshold-voltage swaps; repair with new cells (ECO_REROUTE=1) has been tried on a window only.
@@ -199,7 +186,7 @@ build/ should be a link to a folder outside the checkout, so that a fresh checko
 
 `make handoff` writes the integration views into build/handoff from the routed database, its GDS and its
 extracted SPEF, and then checks them against the RTL's ports. They were last built and checked from the final
-database of route-15, the run of record (`make handoff handoff-check-test`, 8 min 22 s, every view checked). The integration
+database of route-18, the run of record of release 1.1 (`make handoff handoff-check-test`, 9 min 0 s, every view checked). The integration
 notes (doc/integration.rst) list them with the run and commit that built them. Nothing built is committed.
 
 | file | contents |
