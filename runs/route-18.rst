@@ -161,6 +161,14 @@ handoff-check-test``, 9 min 0 s)::
 The last two lines are the check on its broken copy, which must fail. The chain table of the integration
 notes was generated again from the new chain definition.
 
+``make own-checks-selftest`` then ran the own checks on bad copies of route-18's final database (22 min 48 s,
+exit 0). Each failed as it must, among them the copy in which the functional input of the BIST mux in front of
+addr_in[0] of u_uncond[3] is tied low::
+
+  scan_shift_sim.py: FAIL unloaded bit of observation flop u_uncond[3].u_observe.observe[2]$_DFF_P_ differs from the reference in 2 of 12 patterns
+  scan_shift_sim.py: FAIL 1 of 16 chains do not shift as listed
+  scan_shift_sim.py: FAIL macro enables not low at a clock edge during scan shift in 1 of 14 macros
+
 Not run
 -------
 
