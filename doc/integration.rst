@@ -145,6 +145,13 @@ The block takes its supply from bumps directly above it. Both IR drop figures of
      - VDD
      - VSS
 
+Prefetch requests
+-----------------
+
+From release 1.2 every prefetch request lies in the 4 KiB page of the target line of the call or return that started its sequence. A target at line k of its page (byte address bits 11:6) is followed by at most min(PF_DEPTH, 63 - k) lines, so pf_req_addr[47:12] always equals the target's page. The L2 interface takes prefetch line addresses without a translation check, and with release 1.2 it can rely on this bound. Release 1.1 requests PF_DEPTH lines after every target, so a target in the last PF_DEPTH lines of a page makes it request lines of the next page, which may not be mapped. A chip that uses release 1.1 must drop such requests in the L2 interface.
+
+The rule bounds the lines after a target, not the target itself. A stale table entry can still predict a target in a page that is not mapped, and that target's line is requested as in release 1.1. The interface specification, section Prefetch, gives the whole rule.
+
 Clocks
 ------
 

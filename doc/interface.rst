@@ -429,7 +429,7 @@ The install queue holds 16 entries. In one cycle a resolution's install is pushe
 Prefetch
 --------
 
-A call or return predicted in P3 while the prefetch enable (CTRL bit 6) is set requests the line of its target and then up to PF_DEPTH lines after it, one per cycle. A new call or return replaces the lines that the previous one has not yet requested. Clearing the enable stops the lines not yet requested and ignores new calls and returns, while the queued requests still go out. A line is not requested again when its thread and line equal one of the last eight requests pushed into the prefetch queue, and it still takes its cycle. The queue holds four requests. A request that finds it full is dropped, counted in PREFETCH_DROPS and not remembered by that filter. The head of the queue is held on pf_req_addr and pf_req_thread with pf_req_valid high until pf_req_ready accepts it. Only a core reset clears the queue and the filter. The L2 interface returns a requested line on the fill bus with pf_req_thread in fill_in[555].
+A call or return predicted in P3 while the prefetch enable (CTRL bit 6) is set requests the line of its target and then the lines after it, one per cycle, up to PF_DEPTH lines and only while they lie in the target line's 4 KiB page (byte address bits 47:12). A target at line k of its page (address bits 11:6, k = 0 to 63) is therefore followed by at most min(PF_DEPTH, 63 - k) lines, and a sequence that reaches the last line of the page ends there. This is the rule of release 1.2. Release 1.1 requests all PF_DEPTH lines whatever the page, so a target near the end of a page makes it request lines of the next page. A new call or return replaces the lines that the previous one has not yet requested. Clearing the enable stops the lines not yet requested and ignores new calls and returns, while the queued requests still go out. A line is not requested again when its thread and line equal one of the last eight requests pushed into the prefetch queue, and it still takes its cycle. The queue holds four requests. A request that finds it full is dropped, counted in PREFETCH_DROPS and not remembered by that filter. The head of the queue is held on pf_req_addr and pf_req_thread with pf_req_valid high until pf_req_ready accepts it. Only a core reset clears the queue and the filter. The L2 interface returns a requested line on the fill bus with pf_req_thread in fill_in[555].
 
 Resolutions
 -----------

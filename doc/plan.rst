@@ -65,7 +65,7 @@ The fill bus runs through the block from the L2 interface on the north edge to t
 
 A resolved conditional that hit has its counter written through the conditional macro's write port with a bit mask, without a read. An indirect branch that hit with another target has the named way's target rewritten in an idle cycle. A taken branch that missed is queued for install. A mispredicted resolution restores the thread's return stack pointer, squashes the thread and stops it until its next fetch request.
 
-A predicted call or return requests its target line and up to PF_DEPTH lines after it from L2, through a four-entry prefetch queue, so that the line's branches are installed before fetch reaches it.
+A predicted call or return requests its target line and up to PF_DEPTH lines after it within the target's 4 KiB page from L2, through a four-entry prefetch queue, so that the line's branches are installed before fetch reaches it.
 
 Each thread has a circular return stack of RAS_DEPTH entries of 48 bits in flops, in which a push at full depth overwrites the oldest entry (Branch Prediction and Simultaneous Multithreading, section 4.1). RAS_DEPTH is the sizing parameter of the block, as given in section Size.
 
