@@ -17,7 +17,7 @@ ECO1_LOGS = $(FLOW_WORK)/logs/asap7/beryl_btb/eco1
 ECO1_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 # Filler cells within this distance of a new cell's place make room for it (um).
 ECO1_WINDOW_UM = 3
-# rounds of routing that may take held nets beside the ECO's nets into the route (eco/route_nets.py)
+# rounds of routing that take the held nets of corner-spacing markers into the route (eco/route_nets.py)
 ECO1_ROUTE_ROUNDS = 4
 
 .PHONY: eco1-sources eco1-model eco1-synth eco1-cones eco1 eco1-signoff eco1-own-checks eco1-test eco1-handoff

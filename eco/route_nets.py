@@ -4,10 +4,12 @@ The nets are routed as flow/drc_repair.py routes them: every other routed signal
 wiring of its own shapes, so that the router routes and checks the chosen nets alone. The router does not
 keep the corner spacing of M2 and M3 to such shapes (runs/route-17.rst), and the first route of eco-1 left
 six M3 corner spacings against held wires. So after each round the router's checker reads every tile that a
-routed net crosses, with all wires back in place. A held net that a marker puts beside a routed net takes
-part in the next round as an ordinary routed net with its wire in place, which the router keeps its spacing
-to as to any of its own and may move, and the routed nets of those markers are routed again. Rounds end when
-no marker between two nets touches a net of the ECO, and the script fails if ECO_ROUTE_ROUNDS are not enough.
+routed net crosses, in a session of its own with all wires back in place, and both nets of each marker
+between two nets are routed again in the next round, the held one now among the router's own, so that the
+router keeps their spacing. Two other ways failed on eco-1: given back to the router with its wire in place,
+the held net of a marker was left open, six nets in all; and a routing obstruction around each marker on its
+layer left the same six markers. Rounds end when no marker between two nets touches a routed net, and the
+script fails if ECO_ROUTE_ROUNDS are not enough.
 
 Environment: ECO_ROUTE_INPUT and ECO_ROUTE_OUTPUT (databases), ECO_ROUTE_NETS (one net to a line),
 ECO_ROUTE_WORK (a folder for the DEF and the checker's reports), ECO_ROUTE_THREADS, ECO_ROUTE_LAST_PASS (the
@@ -15,6 +17,7 @@ router's last pass, counted from 0), ECO_ROUTE_ROUNDS, ECO_ROUTE_REPORT (the net
 markers left).
 """
 import os
+import shutil
 import subprocess
 import sys
 
@@ -118,18 +121,13 @@ def tiles(block, nets):
     return boxes
 
 
-def check(design, block, nets, work, label):
-    """markers between two nets of which one is in nets"""
-    # The checker runs on the written database in a session of its own, because in this one it reads the
-    # router's last view of the die, in which the held nets were special and their corner spacing unseen.
-    names = {n.getName() for n in nets}
-    database = os.path.join(work, f"{label}.odb")
-    design.writeDb(database)
+def check(database, boxes, names, work, label):
+    """markers between two nets of which one is in names, in a session of its own on the written database"""
     script = os.path.join(work, f"{label}.tcl")
     reports = []
     with open(script, "w") as tcl:
         tcl.write(f"read_db {database}\n")
-        for index, box in enumerate(tiles(block, nets)):
+        for index, box in enumerate(boxes):
             report = os.path.join(work, f"{label}_tile_{index}.rpt")
             if os.path.exists(report):
                 os.remove(report)
@@ -137,7 +135,7 @@ def check(design, block, nets, work, label):
             tcl.write(f"drt::check_drc -box {{{' '.join(str(v) for v in box)}}} -output_file {report}\n")
             # a tile without markers may leave no report
             tcl.write(f"if {{![file exists {report}]}} {{ close [open {report} w] }}\n")
-    log = os.path.join(work, f"{label}.log")
+    log = os.path.join(work, f"{label}_check.log")
     status = subprocess.run(["openroad", "-exit", "-no_init", "-threads", env("ECO_ROUTE_THREADS"), script],
                             stdout=open(log, "w"), stderr=subprocess.STDOUT).returncode
     if status != 0:
@@ -147,7 +145,6 @@ def check(design, block, nets, work, label):
         if not os.path.exists(report):
             fail(f"no report {report}")
         markers.update(read_report(report))
-    os.remove(database)
     found = []
     for kind, layer, box, sources in sorted(markers):
         marker_nets = sorted({s.split(":", 1)[1] for s in sources if s.startswith("net:")} - SUPPLY)
@@ -156,75 +153,104 @@ def check(design, block, nets, work, label):
     return found
 
 
-def main():
+def route_round(source, target, ripped_file, routed_file, tiles_file, work, label):
+    """one round in a session of its own: the router's state does not survive a second detailed_route
+    in one session (DRT-0053, nets left without a wire)"""
     tech = Tech()
     design = Design(tech)
-    design.readDb(env("ECO_ROUTE_INPUT"))
+    design.readDb(source)
     block = design.getBlock()
-    work = env("ECO_ROUTE_WORK")
-    os.makedirs(work, exist_ok=True)
     design.evalTclString(f"set_thread_count {env('ECO_ROUTE_THREADS')}")
-    report = open(env("ECO_ROUTE_REPORT"), "w")
-
-    ripped = set()
-    for line in open(env("ECO_ROUTE_NETS")):
-        name = line.strip()
-        if not name:
-            continue
+    ripped = set(open(ripped_file).read().split())
+    for name in ripped:
         net = block.findNet(name)
         if net is None:
             fail(f"no net {name}")
-        if net.isSpecial() or net.getSigType() in ("POWER", "GROUND", "CLOCK"):
-            fail(f"{name} is a supply or clock net")
-        ripped.add(name)
+        if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
+            fail(f"{name} is a supply net")
+    def_file = os.path.join(work, f"{label}_input.def")
+    design.evalTclString(f"write_def {def_file}")
+    rects = patches(def_file)
+    os.remove(def_file)
+    held = hold(block, ripped, rects)
+    for name in sorted(ripped):
+        net = block.findNet(name)
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+    print(f"ECO route: {label}, {len(ripped)} nets routed, {len(held)} held")
+    # The pins keep the access points of the ECO's placement step; computed again with the held nets
+    # special, their update stops the router (flow/drc_repair.py).
+    design.evalTclString(f"detailed_route -output_drc {os.path.join(work, label + '.rpt')} "
+                         f"-droute_end_iter {env('ECO_ROUTE_LAST_PASS')} -no_pin_access -verbose 1")
+    release(held)
+    unrouted = [n for n in ripped if block.findNet(n).getWire() is None]
+    if unrouted:
+        fail(f"{len(unrouted)} nets left without a wire: {' '.join(sorted(unrouted)[:10])}")
+    routed = [block.findNet(n) for n in open(routed_file).read().split()]
+    with open(tiles_file, "w") as out:
+        for box in tiles(block, routed):
+            out.write(" ".join(str(v) for v in box) + "\n")
+    design.writeDb(target)
+
+
+def main():
+    # a round runs in a child session, which ECO_ROUTE_ROUND marks
+    if os.environ.get("ECO_ROUTE_ROUND"):
+        if len(sys.argv) != 8:
+            fail(f"a round takes 7 arguments, not {len(sys.argv) - 1}")
+        route_round(*sys.argv[1:])
+        return
+    work = env("ECO_ROUTE_WORK")
+    os.makedirs(work, exist_ok=True)
+    report = open(env("ECO_ROUTE_REPORT"), "w")
+    ripped = {line.strip() for line in open(env("ECO_ROUTE_NETS")) if line.strip()}
     if not ripped:
         fail("no net to route")
-    partners = set()
+    first = len(ripped)
     routed = set()
+    source = env("ECO_ROUTE_INPUT")
     rounds = int(env("ECO_ROUTE_ROUNDS"))
     for round_number in range(1, rounds + 1):
-        def_file = os.path.join(work, "route_input.def")
-        design.evalTclString(f"write_def {def_file}")
-        rects = patches(def_file)
-        os.remove(def_file)
-
-        held = hold(block, ripped | partners, rects)
-        for name in sorted(ripped):
-            net = block.findNet(name)
-            if net.getWire() is not None:
-                odb.dbWire_destroy(net.getWire())
+        label = f"round_{round_number}"
         routed |= ripped
-        print(f"ECO route: round {round_number}, {len(ripped)} nets routed, {len(partners)} nets beside them "
-              f"in place, {len(held)} held", file=report)
-        report.flush()
-        # The pins keep the access points of the ECO's placement step; computed again with the held nets
-        # special, their update stops the router (flow/drc_repair.py).
-        design.evalTclString(f"detailed_route -output_drc {os.path.join(work, f'route_{round_number}.rpt')} "
-                             f"-droute_end_iter {env('ECO_ROUTE_LAST_PASS')} -no_pin_access -verbose 1")
-        release(held)
-        unrouted = [n for n in ripped if block.findNet(n).getWire() is None]
-        if unrouted:
-            fail(f"{len(unrouted)} nets left without a wire: {' '.join(sorted(unrouted)[:10])}")
-
-        touched = [block.findNet(n) for n in sorted(routed | partners)]
-        markers = check(design, block, touched, work, f"round_{round_number}")
+        ripped_file = os.path.join(work, f"{label}_nets.txt")
+        routed_file = os.path.join(work, f"{label}_routed.txt")
+        tiles_file = os.path.join(work, f"{label}_tiles.txt")
+        open(ripped_file, "w").write("\n".join(sorted(ripped)) + "\n")
+        open(routed_file, "w").write("\n".join(sorted(routed)) + "\n")
+        target = os.path.join(work, f"{label}.odb")
+        log = os.path.join(work, f"{label}.log")
+        status = subprocess.run(["openroad", "-python", "-exit", os.path.abspath(__file__), source, target,
+                                 ripped_file, routed_file, tiles_file, work, label],
+                                env=dict(os.environ, ECO_ROUTE_ROUND=str(round_number)),
+                                stdout=open(log, "w"), stderr=subprocess.STDOUT).returncode
+        if status != 0:
+            fail(f"round {round_number} of the router stopped, see {log}")
+        print(f"ECO route: round {round_number}, {len(ripped)} nets routed", file=report)
+        boxes = [line.split() for line in open(tiles_file) if line.strip()]
+        markers = check(target, boxes, routed, work, label)
         for kind, layer, box, nets in markers:
             print(f"ECO route: round {round_number} marker {kind} on {layer} at ({box[0]:.3f}, {box[1]:.3f}) "
                   f"{' '.join(nets)}", file=report)
         report.flush()
+        source = target
         if not markers:
             break
-        ripped = {n for _, _, _, nets in markers for n in nets if n in routed}
-        partners |= {n for _, _, _, nets in markers for n in nets if n not in routed}
         if round_number == rounds:
             report.close()
             print(open(env("ECO_ROUTE_REPORT")).read())
             fail(f"{len(markers)} markers between two nets left after {rounds} rounds")
-    print(f"ECO route: {len(routed)} nets routed, {len(partners)} nets beside them taken into the route",
+        # Both nets of every marker are routed again, the held one now among the router's own.
+        ripped = {n for _, _, _, nets in markers for n in nets}
+        # The sign-off configuration bounds the nets routed again by twice the nets given here.
+        if len(routed | ripped) > 2 * first:
+            fail(f"{len(routed | ripped) - first} held nets would be taken into the route, more than the "
+                 f"{first} nets given")
+    print(f"ECO route: {len(routed)} nets routed, {len(routed) - first} of them held nets beside a marker",
           file=report)
     report.close()
     print(open(env("ECO_ROUTE_REPORT")).read())
-    design.writeDb(env("ECO_ROUTE_OUTPUT"))
+    shutil.copyfile(source, env("ECO_ROUTE_OUTPUT"))
 
 
 if __name__ == "__main__":

@@ -319,3 +319,13 @@ not reached.
      - 0 at sign-off (routing, and drc on the 196 windows of ten draws)
      - 9,292
      - route-18.rst
+   * - eco-1
+     - 14db790 working tree, ``make -o gds eco1`` on a copy of route-18's build folder (release 1.2's ECO, development run)
+     - GDS, whole sign-off of beryl_btb_eco1 and own checks
+     - +10.0 at sign-off
+     - 0
+     - +3.4 ps at FF at sign-off, every mode
+     - 0
+     - 0 at sign-off (routing, and drc on the windows drawn)
+     - 9,292
+     - eco-1.rst

@@ -16,9 +16,12 @@ reason = "_66773_ (AO21) and _66774_ (AOI211) are the old next-state cone of u_p
 # ECO targets
 # eco/cones.py finds, before the ECO runs, one changed register (u_prefetch.generator_valid, pin D), a new
 # cone of 6 cells whose other inputs are proved equal to nets of release 1.1, and 2 cells of the old cone
-# that feed nothing else. The nets routed again are at most the 6 new nets, the 12 existing nets that the new
-# cells read, and one for each of the 6 input pins of the old cone's cells, 24 in all. No cell of release 1.1
-# may move.
+# that feed nothing else. The nets whose wiring may change are the 6 new nets, the 12 existing nets that the
+# new cells read, one for each of the 6 input pins of the old cone's cells, and the 2 nets that the old
+# cone's cells drive, 26 in all. The router does not keep corner spacing to held wires, so eco/route_nets.py
+# routes both nets of every corner-spacing marker against a routed net again, and stops before it takes
+# more held nets than the 24 nets at most that it is given, so at most 50 nets are routed again or removed.
+# No cell of release 1.1 may move.
 
 [[goal]]
 figure = "cells_added"
@@ -30,7 +33,7 @@ max = 2
 
 [[goal]]
 figure = "nets_rerouted"
-max = 24
+max = 50
 
 [[goal]]
 figure = "cells_moved"

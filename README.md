@@ -24,8 +24,11 @@ unit of most of its loads.
 |---|---|---|---|---|
 | 1.0 | 9415ebe (built from 46531fc) | route-15 | SIGNOFF PASS, and the release run passed (30 checks) | first signed-off block; the observation flops of review R3 are not in its layout |
 | 1.1 | 05144e6 | route-18 | SIGNOFF PASS, and the release run passed (30 checks) | the 162 observation flops of review R3 in the layout, timed at speed, with scan capture patterns and new checks, and a reroute of the net of the router's one missed spacing marker ahead of the ECO stage |
+| 1.2 | not yet released | eco-1 (development run on route-18's database) | not signed off: SIGNOFF PASS of beryl_btb_eco1 on the development run (30 checks), but its run of record has not been run | prefetch requests stay in the target's 4 KiB page, as an ECO on 1.1's final database (6 cells added, 2 removed) |
 
-Release 1.0 stays buildable from its own commit with `make signoff`, and release 1.1 from 05144e6. Route-16,
+Release 1.0 stays buildable from its own commit with `make signoff`, and release 1.1 from 05144e6. Release
+1.2 is built by the same `make signoff`, which runs the ECO of eco/ on 1.1's final database after 1.1's own
+sign-off (runs/eco-1.rst). Route-16,
 the first run of 1.1, kept every margin of 1.0 but left one M3 corner-to-corner spacing marker that
 detailed routing had not counted. The DRC stage ahead of the ECO stage now routes that net again with
 every other net held (runs/route-17.rst), and route-18 repeated route-16 through detailed routing with it.
@@ -97,6 +100,18 @@ checked. signoff/pending is empty.
 
 Open: nothing of release 1.1. The weaknesses below stand.
 
+Open for release 1.2 (runs/eco-1.rst). The prefetch rule is in the specification, and its RTL, model and bench
+changes are patches in eco/ that make applies to copies; CI applies them and runs the ECO configuration's
+lock, design and bench checks and the model on them. The ECO stage (`make eco1`) finds the one changed
+register by simulation, copies its 6-cell cone into 1.1's final database with every cell held, removes the
+2 cells of the old cone, routes the changed nets with every other wire held, and repeats the route with the
+neighbours of every corner-spacing marker until the router's checker finds none. Its development runs on a
+copy of route-18's build folder are recorded in runs/eco-1.rst with their sign-off results. Not done yet: the
+run of record of 1.2 (`make signoff` from a clean checkout of the release commit, with `--record` for the ECO
+configuration), the release run of the ECO configuration, the further DRC draws until every window of the die
+has been drawn, the hand-off views and chain table from the ECO's final database, and the targets table of
+1.2. Until then 1.2 is not signed off.
+
 Known weaknesses:
 
 - A mutant of the MBIST controller (`state == IDLE` with a bit stuck), drawn at commit 2c66615, survives the
@@ -139,6 +154,18 @@ Known weaknesses:
   hide a shared net that it reports as observed.
 - The reset inputs' bound (set_max_delay with the clock latency ignored) does not benefit from the later
   clock of the observation flops, so the paths from rst_n into them have their own small margin.
+- Release 1.2's page assertion in the bench sees only the ports. It takes every taken jump, call or return
+  that leaves the prediction port as a possible start of a sequence, so a jump target in the next page can
+  cover a request that ran past its page; it allows seven lines after a start whatever PF_DEPTH is; and
+  after a fetch request, a misprediction, a walk, MBIST or a reset it leaves the thread's requests of the
+  next 24 cycles and up to four queued ones unchecked. On release 1.1's RTL it reported one of the seven
+  page crossings of the mixed run. The directed cases of the prefetch run check every request exactly.
+- eco/cones.py finds changed registers by random simulation (4,096 words). A change that none of the words
+  shows would be missed; the sign-off's equivalence checks of the ECO's final netlist against the patched
+  netlist and RTL would then fail. Its cuts are proved over every value of their support.
+- The ECO's router rounds take held nets beside a corner-spacing marker into the route (13 in the development
+  run), because the router keeps no corner spacing to held wires. The ECO's nets also add single-net markers
+  of the router's checker (end-of-line kinds on M3) of the kind that the sign-off deck has not reported.
 
 ## Layout of the repository
 
@@ -153,7 +180,8 @@ Known weaknesses:
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | doc/ | the specification (plan, interface) and the design review |
 | runs/ | the table of flow runs and a record of each run that decided something |
-| tests/ | bad inputs for the project's own checks, the model's harness and the bench's planted fault |
+| eco/ | release 1.2's ECO: the RTL, model and bench patches, the cone finder, the database patch, the router with held wires and the make targets |
+| tests/ | bad inputs for the project's own checks, the model's harness and the planted faults of the benches |
 
 ## Tools
 
@@ -170,15 +198,17 @@ OpenROAD-flow-scripts. Only SIGNOFF PASS from `signoff` signs the block off.
 | `make synth`, `make floorplan`, `make place` | the flow up to a placed database in build/flow |
 | `make cts`, `make route`, `make eco`, `make gds` | the flow on from placement to the clock trees, the routed database, the router's DRC scan, the DRC repair and the timing ECO on it, and the GDS; `ROUTE_LAST_PASS=N` ends detailed routing after pass N, `ECO=0` leaves the DRC scan and repair and the ECO stage out, flow/drc_repair_nets.txt names the nets that the DRC repair routes again with every other net held (runs/route-17.rst), and `ECO_REROUTE=1` lets the ECO add cells and route them |
 | `make drc-markers-test` | the merge of the router's checker reports that chooses the nets of the DRC repair, on a good case and on a report line it cannot parse and a tile that did not report |
-| `make signoff` | the flow to GDS, the whole `signoff run` with `--record` into runs/signoff.csv, and the own checks, the final layout check, the removed cells, the observation simulation and the own IR check on the final database; it fails if any of them fails |
+| `make signoff` | the flow to GDS, the whole `signoff run` with `--record` into runs/signoff.csv, and the own checks, the final layout check, the removed cells, the observation simulation and the own IR check on the final database, then the same for release 1.2's ECO (`make eco1-signoff`); it fails if any of them fails |
 | `make own-checks`, `make own-checks-selftest` | scan shift simulation through every chain with load, capture and unload patterns checked against the synthesized netlist, four-state reset check and layout figures, and each of them on its bad input (a stuck BIST mux input among them) |
 | `make observe-rtl`, `observe-synth`, `observe-final`, `observe-test` | the observation flops in test mode against the parity of their macro pins, on the RTL, the synthesized netlist and the final database, and the check on its bad inputs |
 | `make observe-groups`, `make observe-groups-test` | every functional net into the macros changes the parity of some observation group (RTL), and the check on contiguous groups |
 | `make check-layout-final`, `make removed-cells` | the layout check on the final database, every observation flop included, and what the floorplan's removal of dead logic took, by kind |
 | `make own-ir`, `make own-ir-selftest` | static IR drop from gate-level activity of the workload and MBIST runs at 1.25 times the heavier, and the check on a limit it cannot meet and on a power file that lacks an instance |
 | `make check-power-sources`, `make check-power-sources-test` | the bump feed points of the floorplan against signoff/power_sources.toml, and the check on a changed copy |
+| `make eco1-test`, `make eco1-model` | the patches applied to copies of rtl/, tb/ and model/, and the ECO configuration's lock, design and bench checks and the model comparison on them |
+| `make eco1`, `make eco1-signoff`, `make eco1-own-checks`, `make eco1-handoff` | the ECO of release 1.2 on 1.1's final database to GDS (flow variant eco1), its whole sign-off with `--record`, the own checks on its final database, and its hand-off views |
 | `make handoff`, `make handoff-check-test` | the integration views in build/handoff, checked against the RTL's ports, and the check on a broken copy |
-| `make ci` | what CI runs (`.ci/run`): the test command, the model, the DRC repair's marker merge and its bad inputs, the group check, the observation simulation on the RTL and the synthesized netlist, the flow through placement, the layout check, the removed cells and the bad inputs of each, `signoff run --early` on the placed database and the feed-point check |
+| `make ci` | what CI runs (`.ci/run`): the test command, the model, the DRC repair's marker merge and its bad inputs, the group check, the observation simulation on the RTL and the synthesized netlist, the flow through placement, the layout check, the removed cells and the bad inputs of each, `signoff run --early` on the placed database, the feed-point check, and the ECO's patches with its bench and model (`make eco1-test eco1-model`) |
 
 build/ should be a link to a folder outside the checkout, so that a fresh checkout starts empty.
 
