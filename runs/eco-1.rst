@@ -156,8 +156,7 @@ Results of the development sign-off runs are given below with the run that made 
 
 The development run of record for these figures is ``make -o gds eco1`` on a copy of route-18's build
 folder (24 min 52 s, final GDS sha1 9400440f), followed by ``signoff run signoff/beryl_btb_eco1.toml -j 10
---record`` and ``make eco1-own-checks`` on its result, from the working tree of commit 14db790 with
-eco/route_nets.py in its four-round form:
+--record`` and ``make eco1-own-checks`` on its result. Its scripts, configuration and patches are those of commit 74bd69a:
 
 ::
 

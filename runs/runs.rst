@@ -320,7 +320,7 @@ not reached.
      - 9,292
      - route-18.rst
    * - eco-1
-     - 14db790 working tree, ``make -o gds eco1`` on a copy of route-18's build folder (release 1.2's ECO, development run)
+     - 74bd69a's scripts, ``make -o gds eco1`` on a copy of route-18's build folder (release 1.2's ECO, development run)
      - GDS, whole sign-off of beryl_btb_eco1 and own checks
      - +10.0 at sign-off
      - 0
