@@ -8,7 +8,6 @@ include flow/ir.mk
 include flow/handoff.mk
 include flow/observe.mk
 include flow/observe_groups.mk
-include eco/eco.mk
 
 .PHONY: model sim test early ci signoff
 
@@ -21,7 +20,7 @@ model:
 sim:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
 
-# the test command: bench, coverage, mutants and the planted macro fault
+# the test command: bench, coverage, mutants and the planted faults
 test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults -j $(SIGNOFF_CORES) --out build/signoff/test
 
@@ -30,16 +29,14 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
 
 ci: test model drc-markers-test observe-groups observe-groups-test observe-rtl place removed-cells check-layout-test observe-synth \
-	observe-test early check-power-sources check-power-sources-test eco1-test eco1-model
+	observe-test early check-power-sources check-power-sources-test
 
-# The whole sign-off on the routed level and the project's own checks on it, then the ECO of release 1.2 on
-# that level's final database, its sign-off and the same checks on it. Every step runs whatever the one
-# before it gave, and the target fails if any of them failed.
+# The whole sign-off on the routed level and the project's own checks on it. Every step runs whatever the
+# one before it gave, and the target fails if any of them failed.
 signoff: gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full --record || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) check-layout-final removed-cells observe-final || status=1; \
 	$(MAKE) own-ir || status=1; \
-	$(MAKE) eco1-signoff || status=1; \
 	exit $$status

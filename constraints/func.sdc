@@ -13,8 +13,7 @@ if {![file exists [file join $constraints clocks.sdc]]} {
 source [file join $constraints clocks.sdc]
 
 # functional mode
-# scan_en and test_mode are held low in functional use, which idles the scan muxes, the reset bypass and the
-# observation flops
+# scan_en and test_mode are held low in functional use, which idles the scan muxes and the reset bypass
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 

@@ -323,8 +323,7 @@ class BerylBtbModel:
         self.queue_drops = 0
         self.prefetch_drops = 0
 
-        # the walk after the reset stands in for a flush that has not started yet
-        self.flush_flag = False
+        # the walk after the reset serves a flush written before or during it
         self.flush_start = None
         self.walk_row = 0
         self.fetch_ready = 0
@@ -379,6 +378,8 @@ class BerylBtbModel:
         elif address == ADDR_PF_DEPTH:
             self.pf_depth = ((self.pf_depth & ~mask) | (data & mask)) & 0x7
         elif core_reset:
+            if address == ADDR_FLUSH and strobe & 1 and data & 1:
+                self.flush_flag = True
             return
         elif address == ADDR_FLUSH:
             if strobe & 1 and data & 1:
@@ -394,10 +395,11 @@ class BerylBtbModel:
         elif address == ADDR_PREFETCH_DROPS:
             self.prefetch_drops = 0
 
-    # a pending flush belongs to the core and survives an AXI reset
+    # an AXI reset clears the flush flag, but a walk already requested still runs
     def reset_registers(self):
         self.ctrl = CTRL_RESET
         self.pf_depth = PF_DEPTH_RESET
+        self.flush_flag = False
 
     # table access
 
@@ -1047,7 +1049,9 @@ class BerylBtbModel:
                     self.prefetch_queue.append(key)
                     self.prefetch_filter.append(key)
             remaining -= 1
-            self.generator = (thread, (line + 1) & LINE_MASK, remaining) if remaining else None
+            # the sequence ends with the last line of the target's 4 KiB page
+            last_in_page = (line & 0x3F) == 0x3F
+            self.generator = (thread, (line + 1) & LINE_MASK, remaining) if remaining and not last_in_page else None
         if self.prefetch_event is not None:
             thread, line = self.prefetch_event
             self.prefetch_event = None

@@ -37,6 +37,10 @@ min = 1000
 patch = "tests/faults/macro_stuck_bit.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/prefetch_page_ignored.patch"
+fails = "bench"
+
 # timing modes, the main one first
 
 [[mode]]
@@ -66,8 +70,8 @@ reason = "the MBIST_CTRL start bit leaves a tck register and enters a two-flop s
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mbist.mbist_*", "u_uncond*.bist_fail*", "u_cond*.bist_fail*", "u_return*.bist_fail*"]
-to = ["u_tap.u_status_sync.*"]
-reason = "MBIST busy, done and the sticky fail bits leave clk registers and enter two-flop synchronizers in tck, and the fail bits are read only after the synchronized done is seen, when they no longer change"
+to = ["u_tap.u_status_sync.*", "u_tap.u_flag_sync.*"]
+reason = "MBIST busy, done and the sticky fail bits leave clk registers and enter two-flop synchronizers in tck. done rises one clk cycle after the last fail bit is set, and busy and done pass one more tck register than the fail bits, so a status that shows done took its fail bits a full tck period after they were final"
 
 [[crossing]]
 scheme = "reset"
