@@ -41,6 +41,10 @@ fails = "bench"
 patch = "tests/faults/prefetch_page_ignored.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/macro_last_read_coupling.patch"
+fails = "bench"
+
 # timing modes, the main one first
 
 [[mode]]
