@@ -338,10 +338,10 @@ The memory test runs March C- on all 14 macros at once, at the clk period, and i
 #. Select MBIST_CTRL (1000) with an instruction scan.
 #. Shift one data bit of 1. The bit shifted out is the old start bit. The start bit is set at the rising edge of tck that leaves Update-DR.
 #. The controller leaves idle at the third rising edge of clk after that tck edge, or at the fourth when the first synchronizer flop misses it.
-#. Select MBIST_STATUS (1001) and repeat 16-bit data scans until bit 1 (done) reads 1. Bits 15:2 of that same scan are the fail bits of macros 13 to 0, which no longer change once done is 1.
+#. Select MBIST_STATUS (1001) and repeat 16-bit data scans until bit 1 (done) reads 1. Bits 15:2 of that same scan are the final fail bits of macros 13 to 0, since done reaches tck one clk cycle and one tck register after them.
 #. Select MBIST_CTRL again and shift a 0. The controller goes idle and clears done. The fail bits keep their value until the next start or a core reset.
 
-From the clk edge at which the controller leaves idle, busy is high for exactly 2,561 clk cycles, 2,560 of them for the operations of the march, and done rises at the end of them. fetch_req_ready and res_ready fall one cycle after the start and stay low for exactly 2,817 cycles (about 3.31 us at 1.176 ns), which covers the march and the 256-cycle invalidation walk after it. The cycle of each event is given in the interface specification, section TAP and MBIST. The testbench accepts 2,816 to 2,848 cycles for that closure. The own IR check of route-18 runs the testbench's MBIST run on the final netlist, and there each of the four complete runs closed the ports for 3,312.792 ns, which is 2,817 cycles. A run that a start of 0 or a TAP reset cuts short is followed by the same walk. After every run all table entries are invalid, and each thread waits for a fetch request, except one whose fetch request transferred at the last edge before the readies fell.
+From the clk edge at which the controller leaves idle, busy is high for exactly 2,561 clk cycles, 2,560 of them for the operations of the march, and done rises one cycle after busy falls. fetch_req_ready and res_ready fall one cycle after the start and stay low for exactly 2,817 cycles (about 3.31 us at 1.176 ns), which covers the march and the 256-cycle invalidation walk after it. The cycle of each event is given in the interface specification, section TAP and MBIST. The testbench accepts 2,816 to 2,848 cycles for that closure. The own IR check of route-18 runs the testbench's MBIST run on the final netlist, and there each of the four complete runs closed the ports for 3,312.792 ns, which is 2,817 cycles. A run that a start of 0 or a TAP reset cuts short is followed by the same walk. After every run all table entries are invalid, and each thread waits for a fetch request, except one whose fetch request transferred at edge 0 or edge 1 of the run, the last two edges with the readies high, which issues that address as its next line after the walk.
 
 The TAP has no boundary register. It joins the chip's TAP chain in series, sharing tck, tms and trst_n with the other TAPs, and tdo_en can enable the chip's TDO driver when the block is last in the chain. The parts of IEEE 1149.1 that it implements are listed in the interface specification, section TAP and MBIST.
 

@@ -310,7 +310,7 @@ The counter predicts taken when its bit 1 is set.
 
 A conditional installed by the predecoder starts at 10 if its offset is negative and at 01 otherwise. One installed from a resolution starts at 10.
 
-Every entry has a not-recently-used bit in flops. A taken prediction sets the bit of the way that it predicted from, and an install sets the bit of the way that it writes. Target rewrites and counter writes leave the bits unchanged. If setting a bit would make every bit of its set 1, the other bits of the set are cleared instead. The bits are updated at the end of P3, in issue order, and an install's probe reads them in P2 with the update made by P3 in the same cycle forwarded. The victim of an install is the lowest invalid way, or else the lowest way whose bit is 0.
+Every entry has a not-recently-used bit in flops. A taken prediction sets the bit of the way that it predicted from, and an install sets the bit of the way that it writes. Target rewrites and counter writes leave the bits unchanged. If setting a bit would make every bit of its set 1, the other bits of the set are cleared instead. The bits are updated at the end of P3, in issue order, and an install's probe reads them in P2 with the update made by P3 in the same cycle forwarded. An unconditional or return install sets its bit at the end of its write's P3, three cycles after the idle P0 cycle in which the write issues. A conditional install sets it in its probe's P3. The victim of an install is the lowest invalid way, or else the lowest way whose bit is 0.
 
 Predictions
 -----------
@@ -364,7 +364,7 @@ Pipeline timing
    * - 5
      - The prediction is presented (pred_valid high), if pred_ready of its thread has kept the queue clear.
 
-P0 takes, in this order: the registered fetch request, a taken redirect from P3, the threads' next lines (alternating when both can issue), then installs and target rewrites. Among these, an install waiting for its write goes first, then a target rewrite, then the probe of a new install. During the walk only the walk's writes issue (section Invalidation walk).
+P0 takes, in this order: the registered fetch request, a taken redirect from P3, the threads' next lines, then installs and target rewrites. Among these, an install waiting for its write goes first, then a target rewrite, then the probe of a new install. During the walk only the walk's writes issue (section Invalidation walk). When both threads can issue a next line, the thread that did not take the last next-line grant goes first, thread 1 after a core reset. Only a core reset resets this order, and an MBIST run does not.
 
 A taken prediction therefore issues its target three cycles after its own lookup, and the thread's two lookups issued in between are squashed, which is two bubbles per taken prediction. Code without taken branches runs at one lookup per cycle for one thread alone or for both together.
 
@@ -424,12 +424,12 @@ When the register holds a valid line and the install enable (CTRL bit 5) is set,
 
 A JAL or branch whose byte offset has bit 1 set is not installed, nor is a JAL whose target's bits 47:42 differ from the pc's, nor an entry of a table that is disabled in CTRL. The entries are tagged with the thread in fill_in[555] and the line's address. The first four installable entries of a line, lowest slots first, are pushed into the install queue in cycle c+4 for a line on fill_in in cycle c. Each further installable entry of the line is dropped and counted in LINE_DROPS.
 
-The install queue holds 16 entries. In one cycle a resolution's install is pushed first and then the predecoder's entries, lowest slot first, and each entry that finds the queue full is dropped and counted in QUEUE_DROPS. The queue is popped only in cycles in which P0 has nothing else to issue. An install probes its set through P0 to P2 and is dropped if a valid entry with the same tag and slot is found. Otherwise it writes its victim way. A conditional install is written through the conditional macro's write port in its P3 cycle. An unconditional or return install is held in a single write buffer and written in the first idle P0 cycle after its P3 cycle. A conditional probe waits in P0 while a conditional install to the same set is in P1 to P3. An unconditional or return probe waits until the previous unconditional or return install has been dropped or written, whatever its table and set.
+The install queue holds 16 entries. In one cycle a resolution's install is pushed first and then the predecoder's entries, lowest slot first, and each entry that finds the queue full is dropped and counted in QUEUE_DROPS. A pop frees its place only from the next cycle, so an entry pushed while the queue holds 16 entries is dropped even if the queue is popped in that cycle. The queue is popped only in cycles in which P0 has nothing else to issue. An install probes its set through P0 to P2 and is dropped if a valid entry with the same tag and slot is found. Otherwise it writes its victim way. A conditional install is written through the conditional macro's write port in its P3 cycle. An unconditional or return install is held in a single write buffer and written in the first idle P0 cycle after its P3 cycle. A conditional probe waits in P0 while a conditional install to the same set is in P1 to P3. An unconditional or return probe waits until the previous unconditional or return install has been dropped or written, whatever its table and set. A probe that is dropped holds its table in this way until it leaves P3.
 
 Prefetch
 --------
 
-A call or return predicted in P3 while the prefetch enable (CTRL bit 6) is set requests the line of its target and then the lines after it, one per cycle, up to PF_DEPTH lines and only while they lie in the target line's 4 KiB page (byte address bits 47:12). A target at line k of its page (address bits 11:6, k = 0 to 63) is therefore followed by at most min(PF_DEPTH, 63 - k) lines, and a sequence that reaches the last line of the page ends there. This is the rule of release 1.2. Release 1.1 requests all PF_DEPTH lines whatever the page, so a target near the end of a page makes it request lines of the next page. A new call or return replaces the lines that the previous one has not yet requested. Clearing the enable stops the lines not yet requested and ignores new calls and returns, while the queued requests still go out. A line is not requested again when its thread and line equal one of the last eight requests pushed into the prefetch queue, and it still takes its cycle. The queue holds four requests. A request that finds it full is dropped, counted in PREFETCH_DROPS and not remembered by that filter. The head of the queue is held on pf_req_addr and pf_req_thread with pf_req_valid high until pf_req_ready accepts it. Only a core reset clears the queue and the filter. The L2 interface returns a requested line on the fill bus with pf_req_thread in fill_in[555].
+A call or return predicted in P3 while the prefetch enable (CTRL bit 6) is set requests the line of its target and then the lines after it, one per cycle, up to PF_DEPTH lines (the PF_DEPTH that the register holds in the call's or return's P3 cycle, which later writes do not change) and only while they lie in the target line's 4 KiB page (byte address bits 47:12). A target at line k of its page (address bits 11:6, k = 0 to 63) is therefore followed by at most min(PF_DEPTH, 63 - k) lines, and a sequence that reaches the last line of the page ends there. This is the rule of release 1.2. Release 1.1 requests all PF_DEPTH lines whatever the page, so a target near the end of a page makes it request lines of the next page. A new call or return replaces the lines that the previous one has not yet requested. Clearing the enable stops the lines not yet requested and ignores new calls and returns, while the queued requests still go out. A walk or an MBIST run does not stop a sequence. A line is not requested again when its thread and line equal one of the last eight requests pushed into the prefetch queue, and it still takes its cycle. The queue holds four requests. A request that finds it full is dropped, counted in PREFETCH_DROPS and not remembered by that filter. The head of the queue is held on pf_req_addr and pf_req_thread with pf_req_valid high until pf_req_ready accepts it. Only a core reset clears the queue and the filter. The L2 interface returns a requested line on the fill bus with pf_req_thread in fill_in[555].
 
 Resolutions
 -----------
@@ -500,7 +500,7 @@ A resolution that transfers in cycle c is held in the port register and processe
 
 The counter write and the rewrite are blind. They land in the named way even if another branch has replaced the entry since the prediction.
 
-A resolution with the mispredicted bit set, of any kind including the reserved ones, restores its thread's return stack pointer to res_data[112:108] and then applies the branch's own push (a call pushes its address plus 4) or pop (a return). It also squashes the thread's lookups and queued predictions and stops the thread until its next fetch request. For a resolution that transfers in cycle c, all this takes effect at the end of cycle c+1. A prediction of the thread can still be presented in cycle c+1, and from cycle c+2 none made before the resolution is presented. A misprediction's resolution must transfer no later than the fetch request that redirects for it. A fetch request in the same cycle as its resolution is applied after the resolution.
+A resolution with the mispredicted bit set, of any kind including the reserved ones, restores its thread's return stack pointer to res_data[112:108] and then applies the branch's own push (a call pushes its address plus 4) or pop (a return). It also squashes the thread's lookups and queued predictions and stops the thread until its next fetch request. For a resolution that transfers in cycle c, all this takes effect at the end of cycle c+1, and the thread issues nothing in cycle c+1. A prediction of the thread can still be presented in cycle c+1, and from cycle c+2 none made before the resolution is presented. A misprediction's resolution must transfer no later than the fetch request that redirects for it. A fetch request in the same cycle as its resolution is applied after the resolution.
 
 Invalidation walk
 -----------------
@@ -537,7 +537,7 @@ The AXI4-Lite port runs on axi_clk, with 8-bit addresses and 32-bit data, and ev
      - FLUSH
      - W1S, R
      - 0
-     - 0 a write with wstrb[0] and wdata[0] set starts a walk, reads 1 from that write until the walk ends and during every other walk
+     - 0 a write with wstrb[0] and wdata[0] set requests a walk, reads 1 from that write until a walk has completed its last row after it, and during every other walk
    * - 0x0C
      - STATUS
      - RO
@@ -559,7 +559,7 @@ The AXI4-Lite port runs on axi_clk, with 8-bit addresses and 32-bit data, and ev
      - 0
      - 15:0 prefetch requests dropped because the prefetch queue was full
 
-A cleared thread enable masks that thread's candidates and its training, and a cleared table enable masks that table's candidates, installs and training. Entries already in the install queue are still installed. A thread is stopped (STATUS bits 3 and 4) while it waits for a fetch request, after a core reset, a misprediction or an MBIST run. The drop counters count in the clk domain and saturate at 0xFFFF, and a core reset clears them. A write to a counter's address with at least one strobe bit set clears it, whatever its data. A clear and an increment in the same clk cycle leave 0.
+A cleared thread enable masks that thread's candidates and its training, and a cleared table enable masks that table's candidates, installs and training. Entries already in the install queue are still installed. Lookups apply the thread and table enables of their P2 cycle, the predecoder those of the cycle in which the fill register holds the line, and a resolution those of cycle c+1. A call or return in P3 starts a prefetch sequence only if the prefetch enable is set in that cycle, and a sequence requests a line only if the enable was set in the cycle before. A thread is stopped (STATUS bits 3 and 4) during a core reset, and while it waits for a fetch request after a core reset, a misprediction or an MBIST run. The drop counters count in the clk domain and saturate at 0xFFFF, and a core reset clears them. A write to a counter's address with at least one strobe bit set clears it, whatever its data. A clear and an increment in the same clk cycle leave 0.
 
 TAP and MBIST
 -------------
@@ -620,9 +620,9 @@ The controller has the 16 states of the standard and moves on each rising edge o
      - 0, by trst_n or in Test-Logic-Reset
    * - MBIST_STATUS
      - 0 busy, 1 done, 15:2 fail of macros 13 to 0
-     - the status, through a two-flop synchronizer in tck
+     - the status, through the synchronizers in tck given in section Memory test
      - nothing
-     - 0x0000 from the third rising edge of tck after a core reset has held two clk cycles
+     - 0x0000 from the fourth rising edge of tck after a core reset has held two clk cycles
 
 IDCODE_VALUE is a parameter, 32'h1B7B0001 in the delivered netlist. Its fields follow the standard.
 
@@ -647,7 +647,7 @@ IDCODE_VALUE is a parameter, 32'h1B7B0001 in the delivered netlist. Its fields f
 
 The manufacturer field is 0, which names no JEDEC manufacturer. A chip that needs a registered code sets IDCODE_VALUE before synthesis.
 
-MBIST_CTRL is written only on Update-DR with MBIST_CTRL selected, and it is cleared whenever the TAP is in Test-Logic-Reset, whether trst_n or tms put it there. MBIST_STATUS is read only. Its bits are sampled by the synchronizer on every rising edge of tck and captured in Capture-DR.
+MBIST_CTRL is written only on Update-DR with MBIST_CTRL selected, and it is cleared at once by trst_n, and at each rising edge of tck in Test-Logic-Reset, as the instruction is. MBIST_STATUS is read only. Its bits are sampled on every rising edge of tck and captured in Capture-DR.
 
 .. list-table::
    :header-rows: 1
@@ -858,21 +858,23 @@ A run has this exact timing. Edge 0 is the rising edge of clk at which the contr
      - cycles 0 to 2,559
    * - the last read is compared
      - cycle 2,560
-   * - busy falls, done rises, the fail bits are final, and the BIST muxes switch back
+   * - busy falls, the fail bits are final, and the BIST muxes switch back
      - edge 2,561
+   * - done rises
+     - edge 2,562
    * - the invalidation walk, one row per cycle
      - cycles 2,562 to 2,817
    * - fetch_req_ready and res_ready rise
      - edge 2,818
 
-busy is therefore high for exactly 2,561 cycles, and fetch_req_ready and res_ready are low for exactly 2,817. busy, done and the fail bits reach tck through two-flop synchronizers, so a Capture-DR sees done from the third rising edge of tck after edge 2,561, or from the fourth when the first synchronizer flop misses it, and the fail bits are stable once done is read as 1. done then stays 1 while start is 1. When start returns to 0 the controller goes idle and clears done, and the fail bits keep their value until the next run starts or a core reset clears them. A start that falls during a run aborts it, and the walk follows.
+busy is therefore high for exactly 2,561 cycles, and fetch_req_ready and res_ready are low for exactly 2,817. The fail bits reach tck through a two-flop synchronizer, and busy and done through a two-flop synchronizer and one more tck register. A Capture-DR therefore sees busy fall from the fourth rising edge of tck after edge 2,561 and done rise from the fourth after edge 2,562, or one edge later when the first synchronizer flop misses it. A Capture-DR that shows done = 1 took its fail bits from a rising edge of tck at least one tck period after edge 2,561, so the fail bits are stable once done is read as 1. done then stays 1 while start is 1. When start returns to 0 the controller goes idle and clears done, and the fail bits keep their value until the next run starts or a core reset clears them. A start that falls during a run aborts it, and the walk follows.
 
-When a run starts, the core stops issuing, squashes its lookups in flight and its queued predictions, and drops installs already probed and a waiting target rewrite. The install queue is held empty for the whole run, so entries that the predecoder finds meanwhile are never installed. A walk in progress is abandoned. A fetch request that transfers at edge 1 is kept, and its thread resumes from it after the walk. A resolution that transfers at edge 1 repairs the return stack as usual, but its table updates are lost, since the run rewrites every entry.
+When a run starts, the core stops issuing, squashes its lookups in flight and its queued predictions, and drops installs already probed and a waiting target rewrite. In cycle 0 P0 issues nothing and the lookups in P1 to P3 are squashed. The prediction presented in cycle 0 can still transfer at edge 1, and from cycle 1 no prediction made before the run is presented. The install queue is held empty for the whole run, so entries that the predecoder finds meanwhile are never installed. A walk in progress is abandoned. A fetch request that transfers at edge 0 or edge 1 is kept, and after the walk its thread issues that address as its next line, not as a fetch request. A resolution that transfers at edge 1 repairs the return stack as usual, but its table updates are lost, since the run rewrites every entry.
 
 Resets
 ------
 
-rst_n and axi_rst_n are synchronized in their own domains, and each reset ends at the second rising edge of its clock that samples the port high. rst_n must be held low for at least four clk cycles. trst_n acts asynchronously. No port accepts a transfer while the logic behind it is in reset, and the first cycle after the reset ends (after the walk, for the core ports) can carry a transfer.
+rst_n and axi_rst_n are synchronized in their own domains, and each reset ends at the second rising edge of its clock that samples the port high and takes hold at the third rising edge that samples the port low. From that edge the ports are as the table gives, and a transfer at that edge is lost with the rest of the domain's state. rst_n must be held low for at least four clk cycles. trst_n acts asynchronously. No port accepts a transfer while the logic behind it is in reset, and the first cycle after the reset ends (after the walk, for the core ports) can carry a transfer. The core ports' readies are high in it, and the AXI port sees valids presented in it and raises its readies in the next cycle.
 
 .. list-table::
    :header-rows: 1
@@ -886,7 +888,7 @@ rst_n and axi_rst_n are synchronized in their own domains, and each reset ends a
      - Queues, pointers and counters are empty or zero, and return stack entries are undefined. The walk runs, and fetch_req_ready rises when it ends, about 260 clk cycles after rst_n rises. Both threads wait for a fetch request. If MBIST_CTRL still holds start, the run begins again after the reset and the walk follows it. The walk after the reset also serves a FLUSH written before or during the reset, and FLUSH reads 1 while it runs.
    * - axi_rst_n (AXI)
      - axi_awready, axi_wready, axi_arready, axi_bvalid and axi_rvalid are low. A transaction in progress is lost.
-     - The AXI registers hold their reset values, and the core uses CTRL 0x7F and PF_DEPTH 2 from then on. The core keeps running. No walk starts, and the drop counters keep their counts.
+     - The AXI registers hold their reset values, and the core uses CTRL 0x7F and PF_DEPTH 2 from then on. The core keeps running. No walk starts, and the drop counters keep their counts. A walk that a FLUSH requested before the reset still runs, but FLUSH reads 1 only while it runs.
    * - trst_n (TAP)
      - The TAP is in Test-Logic-Reset, with tdo_en low.
      - The instruction register holds IDCODE and MBIST_CTRL is 0. An MBIST run in progress aborts, and the walk follows it. The core and the AXI port are otherwise unaffected.
@@ -932,15 +934,15 @@ Requests that meet
    * - A CTRL, PF_DEPTH or counter write during a walk
      - Takes effect as at any other time.
    * - A FLUSH write during an MBIST run or a core reset
-     - Served by the walk that follows the run or the reset.
+     - Served by the walk that follows the run or the reset. FLUSH reads 1 from the write until that walk ends.
    * - A misprediction's resolution and its fetch request in one cycle
      - The resolution is applied first, then the request.
    * - A misprediction's resolution and a call or return of the same thread in P3
      - A call or return in P3 in the transfer cycle pushes or pops, and the restore in the next cycle sets the pointer regardless. One in P3 in the next cycle is squashed and neither pushes nor pops.
    * - MBIST started during traffic
-     - As given in section TAP and MBIST. Predictions already transferred stand, and both threads wait for a fetch request afterwards, except a thread whose request transferred in the cycle the run started.
+     - As given in section TAP and MBIST. Predictions already transferred stand, and both threads wait for a fetch request afterwards, except a thread whose request transferred at edge 0 or edge 1 of the run, which issues that address as its next line after the walk.
    * - MBIST started during a walk
-     - The walk is abandoned, and a full walk follows the run.
+     - The walk is abandoned, and a full walk follows the run. A FLUSH that the abandoned walk served reads 1 until the walk after the run ends.
    * - A drop counter clear and a read of that counter
      - The read returns the count before or after the clear. Their order is free within two clk cycles.
    * - A new call or return while the prefetch lines of the previous one are still being requested

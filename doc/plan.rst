@@ -92,7 +92,7 @@ Clocks, resets and modes
      - asynchronous to both
      - about 60 flops
 
-Paths between clk and axi_clk are ordinary timed paths with one clk period (1,176 ps) at the closest edge pair, so no synchronizer is used between them. An event that crosses from clk to axi_clk is held for at least two clk cycles or sent as a toggle. axi_clk enters as its own port, so the AXI port is timed against the clock that it transfers on. Every signal between tck and clk passes a two-flop synchronizer (``btb_sync``).
+Paths between clk and axi_clk are ordinary timed paths with one clk period (1,176 ps) at the closest edge pair, so no synchronizer is used between them. An event that crosses from clk to axi_clk is held for at least two clk cycles or sent as a toggle. axi_clk enters as its own port, so the AXI port is timed against the clock that it transfers on. Every signal between tck and clk passes a two-flop synchronizer (``btb_sync``). The MBIST busy and done bits pass one more tck register than the fail bits, and done rises one clk cycle after the last fail bit is set, so a status that shows done holds fail bits sampled after they settled.
 
 rst_n and axi_rst_n are each synchronized by two flops in their own domain (``btb_reset_sync``) and used synchronously, because the ASAP7 scan flops have no asynchronous reset. In test_mode the synchronizer is bypassed and the port drives the reset directly. trst_n clears the TAP controller, its instruction register and MBIST_CTRL asynchronously (DFFASRHQNx1), as IEEE 1149.1 requires, since tck may be stopped while trst_n is asserted. These flops stay outside the scan chains. No other flop has an asynchronous reset, and datapath flops that need no reset have none. What a reset of each domain alone does is given in the interface specification, section Resets.
 

@@ -60,8 +60,9 @@ route: cts
 # (5_3_drc_scan_0.txt; scripts/drc_markers.py). It then routes again the nets named in DRC_REPAIR_NETS,
 # one marker's nets to a line, while every other signal net is held as fixed wiring (flow/drc_repair.py),
 # and reads the die again (5_3_drc_scan_1.txt). The list names the nets of the markers that sign-off
-# reported, since the stages before repeat exactly: rerouted so, route-16's marker went and sign-off's
-# routing check found nothing else. Rerouting the nets of all 65 markers that the scan finds between two
+# reported on the same layout, since the stages before repeat exactly: rerouted so, route-16's marker went
+# and sign-off's routing check found nothing else (route-18, at commit 05144e6). A new layout starts with
+# an empty list. Rerouting the nets of all 65 markers that the scan finds between two
 # nets left 68 corner spacings and a short against the held wires (route-17), because the router does not
 # keep corner spacing to them, so the list stays as short as sign-off allows. An empty list leaves the
 # database as routed. The stage runs ahead of the ECO stage, so that timing is repaired on the wires that
