@@ -372,6 +372,45 @@ source $::env(FLOW_SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 
+# clock gate enables still short
+# Four delay buffers do not cover every enable. The install-queue gates' enables carry the resolution's
+# install decision and the queue's slot count, about 1,100 ps of logic, and came out 160 ps short after the
+# buffers in the first tree of route-19, where repair_timing moved them by 23 ps only. Each cell of such a
+# path takes SLVT, in rounds on the worst path to each gate, before the repair.
+estimate_parasitics -placement
+set enables {}
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    lappend enables [sta::find_pin "[$inst getName]/ENA"]
+  }
+}
+set fast_enables 0
+for { set round 0 } { $round < 4 } { incr round } {
+  set chosen [dict create]
+  foreach path_end [find_timing_paths -path_delay max -to $enables -slack_max 0 -group_path_count 100 \
+                      -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      set iterm [$block findITerm [get_full_name $pin]]
+      if { $iterm == "NULL" || ![$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isSequential] } {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if { [regsub {_ASAP7_75t_L$} [$master getName] {_ASAP7_75t_SL} other] } {
+        dict set chosen [[$iterm getInst] getName] $other
+      }
+    }
+  }
+  if { [dict size $chosen] == 0 } {
+    break
+  }
+  dict for { name master } $chosen {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+  }
+  incr fast_enables [dict size $chosen]
+  estimate_parasitics -placement
+}
+puts "Clock tree: $fast_enables cells on short clock gate enables moved to SLVT"
+
 # timing repair on the built tree
 # Hold is repaired with buffers. The kit's delay cells give more delay per cell, but they are among the
 # fractional-drive cells that the platform bars for their pin access, and with 5,963 of them the first pass
