@@ -74,6 +74,13 @@ DRC_SCAN_THREADS = 2
 DRC_SCAN_TILE = 16
 DRC_SCAN_OVERLAP = 0.5
 DRC_REPAIR_NETS = flow/drc_repair_nets.txt
+# Hold buffers: a register pin that sign-off finds short of hold at FF, where the ECO stage has no cell
+# left to slow (an input port into its register through an input buffer that is RVT already), takes a
+# buffer ahead of it. The buffers are placed with every other cell held and their nets routed with every
+# other wire held, by the ECO scripts of eco/ (runs/eco-1.rst), and the die is read again.
+HOLD_BUFFER_PINS = flow/hold_buffer_pins.txt
+HOLD_BUFFER_CELL = BUFx2_ASAP7_75t_R
+HOLD_ROUTE_ROUNDS = 4
 # The router reaches its final count within a few passes on a repair this small; 16 bounds a repair that
 # cannot finish.
 DRC_REPAIR_LAST_PASS = 16
@@ -95,7 +102,7 @@ define drc_scan
 endef
 
 $(DRC_DB): $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc flow/drc_scan.tcl flow/drc_repair.py \
-		scripts/drc_markers.py $(DRC_REPAIR_NETS)
+		scripts/drc_markers.py $(DRC_REPAIR_NETS) $(HOLD_BUFFER_PINS) flow/hold_patch.py eco/patch_db.py eco/route_nets.py
 	rm -f $(DRC_DB) $(FLOW_REPORTS)/5_3_drc_scan_*.txt
 	cp $(FLOW_RESULTS)/5_route.odb $(DRC_DB).part
 	$(call drc_scan,$(DRC_DB).part,0)
@@ -107,6 +114,25 @@ $(DRC_DB): $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc flow/drc_scan
 			|| { tail -5 $(FLOW_LOGS)/5_3_drc_repair.log; exit 1; }; \
 		grep '^DRC repair' $(FLOW_LOGS)/5_3_drc_repair.log; \
 		$(MAKE) --no-print-directory drc-scan-round DRC_SCAN_DB=$(DRC_DB).part DRC_SCAN_ROUND=1 || exit 1; \
+	fi
+	if grep -qv '^[[:space:]]*\(#.*\)\?$$' $(HOLD_BUFFER_PINS); then \
+		python3 flow/hold_patch.py --pins $(HOLD_BUFFER_PINS) --cell $(HOLD_BUFFER_CELL) \
+			--out $(DRC_SCAN_WORK)/hold_patch.json || exit 1; \
+		ECO_INPUT=$(DRC_DB).part ECO_OUTPUT=$(DRC_DB).hold ECO_PATCH=$(DRC_SCAN_WORK)/hold_patch.json \
+		ECO_NETS=$(DRC_SCAN_WORK)/hold_nets.txt ECO_REPORT=$(FLOW_REPORTS)/5_3_hold_buffers.rpt ECO_WINDOW_UM=3 \
+		ECO_THREADS=$(ROUTE_CORES) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+		openroad -python -exit eco/patch_db.py > $(FLOW_LOGS)/5_3_hold_buffers.log 2>&1 \
+			|| { tail -5 $(FLOW_LOGS)/5_3_hold_buffers.log; exit 1; }; \
+		grep '^ECO patch: [0-9]' $(FLOW_REPORTS)/5_3_hold_buffers.rpt; \
+		ECO_ROUTE_INPUT=$(DRC_DB).hold ECO_ROUTE_OUTPUT=$(DRC_DB).part ECO_ROUTE_NETS=$(DRC_SCAN_WORK)/hold_nets.txt \
+		ECO_ROUTE_WORK=$(DRC_SCAN_WORK)/hold_route ECO_ROUTE_THREADS=$(ROUTE_CORES) \
+		ECO_ROUTE_LAST_PASS=$(DRC_REPAIR_LAST_PASS) ECO_ROUTE_ROUNDS=$(HOLD_ROUTE_ROUNDS) \
+		ECO_ROUTE_REPORT=$(FLOW_REPORTS)/5_3_hold_route.rpt \
+		openroad -python -exit eco/route_nets.py > $(FLOW_LOGS)/5_3_hold_route.log 2>&1 \
+			|| { tail -5 $(FLOW_LOGS)/5_3_hold_route.log; exit 1; }; \
+		cat $(FLOW_REPORTS)/5_3_hold_route.rpt; \
+		rm -f $(DRC_DB).hold; \
+		$(MAKE) --no-print-directory drc-scan-round DRC_SCAN_DB=$(DRC_DB).part DRC_SCAN_ROUND=hold || exit 1; \
 	fi
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_3_drc_repair.sdc
 	mv $(DRC_DB).part $(DRC_DB)
