@@ -78,7 +78,10 @@ DRC_REPAIR_NETS = flow/drc_repair_nets.txt
 # left to slow (an input port into its register through an input buffer that is RVT already), takes a
 # buffer ahead of it. The buffers are placed with every other cell held and their nets routed with every
 # other wire held, by the ECO scripts of eco/ (runs/eco-1.rst), and the die is read again.
+# A register in HOLD_FLOPS takes the SLVT flavour of its flop, which gains about 2 ps of hold on its data
+# input and keeps every route.
 HOLD_BUFFER_PINS = flow/hold_buffer_pins.txt
+HOLD_FLOPS = flow/hold_flops.txt
 HOLD_BUFFER_CELL = BUFx2_ASAP7_75t_R
 HOLD_ROUTE_ROUNDS = 4
 # The router reaches its final count within a few passes on a repair this small; 16 bounds a repair that
@@ -102,7 +105,8 @@ define drc_scan
 endef
 
 $(DRC_DB): $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc flow/drc_scan.tcl flow/drc_repair.py \
-		scripts/drc_markers.py $(DRC_REPAIR_NETS) $(HOLD_BUFFER_PINS) flow/hold_patch.py eco/patch_db.py eco/route_nets.py
+		scripts/drc_markers.py $(DRC_REPAIR_NETS) $(HOLD_BUFFER_PINS) flow/hold_patch.py eco/patch_db.py eco/route_nets.py \
+		$(HOLD_FLOPS) flow/hold_flops.py
 	rm -f $(DRC_DB) $(FLOW_REPORTS)/5_3_drc_scan_*.txt
 	cp $(FLOW_RESULTS)/5_route.odb $(DRC_DB).part
 	$(call drc_scan,$(DRC_DB).part,0)
@@ -133,6 +137,12 @@ $(DRC_DB): $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc flow/drc_scan
 		cat $(FLOW_REPORTS)/5_3_hold_route.rpt; \
 		rm -f $(DRC_DB).hold; \
 		$(MAKE) --no-print-directory drc-scan-round DRC_SCAN_DB=$(DRC_DB).part DRC_SCAN_ROUND=hold || exit 1; \
+	fi
+	if grep -qv '^[[:space:]]*\(#.*\)\?$$' $(HOLD_FLOPS); then \
+		HOLD_FLOPS_INPUT=$(DRC_DB).part HOLD_FLOPS_OUTPUT=$(DRC_DB).part HOLD_FLOPS=$(HOLD_FLOPS) \
+		openroad -python -exit flow/hold_flops.py > $(FLOW_LOGS)/5_3_hold_flops.log 2>&1 \
+			|| { tail -5 $(FLOW_LOGS)/5_3_hold_flops.log; exit 1; }; \
+		grep 'registers moved' $(FLOW_LOGS)/5_3_hold_flops.log; \
 	fi
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_3_drc_repair.sdc
 	mv $(DRC_DB).part $(DRC_DB)
