@@ -3,7 +3,7 @@ Beryl-BTB integration notes
 
 ``beryl_btb`` is a flat hard block, one per core, that sits between the L2 interface on its north edge, the instruction cache on its south edge and the fetch unit on its west edge. The fill bus passes straight through it from north to south with one register stage inside. What is seen at its ports and registers is given in the interface specification, and its clocking, floorplan and budgets in the plan.
 
-Every figure below names the run that made it. The figures come from route-18, the run of record of release 1.1: ``make signoff`` on a clean checkout of commit 05144e6 with an empty build folder, whose verdict is SIGNOFF PASS. The hand-off views were built from route-18's final database. Release 1.0 (route-15) differs from it in the observation flops of the macro inputs, which its layout lacks.
+Every figure below names the run that made it. The figures come from route-19, the run of record of release 1.2: ``make signoff`` on a clean checkout of commit cee19b6 with an empty build folder, moved to f4a7b4c as the tree stage and the hold repairs were added, whose verdict is SIGNOFF PASS. The hand-off views were built from route-19's final database. Releases 1.0 (route-15) and 1.1 (route-18) have other layouts, and their views differ from these.
 
 Placement
 ---------
@@ -18,7 +18,7 @@ The 14 macros stand in two rows along the north and south core edges, and the lo
 Pins
 ~~~~
 
-Every signal pin is on the die edge, 0.192 um deep, 0.024 um wide on M4 and M5 and 0.032 um wide on M6 and M7, centered on a track of its layer. Pins on the west and east edges alternate between M4 and M6 at a 0.40 um pitch, so each layer holds a pin every 0.8 um. The three clock ports are on M6. The abstract gives the exact position of every pin. Positions below are pin centers in block coordinates, with the origin at the south-west corner in R0 (route-18).
+Every signal pin is on the die edge, 0.192 um deep, 0.024 um wide on M4 and M5 and 0.032 um wide on M6 and M7, centered on a track of its layer. Pins on the west and east edges alternate between M4 and M6 at a 0.40 um pitch, so each layer holds a pin every 0.8 um. The three clock ports are on M6. The abstract gives the exact position of every pin. Positions below are pin centers in block coordinates, with the origin at the south-west corner in R0 (route-19, the same as in route-18).
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +119,7 @@ Inside the block, signals are routed on M2 to M7 and the supply grid uses M1, M2
 Bumps
 ~~~~~
 
-The block takes its supply from bumps directly above it. Both IR drop figures of route-18 hold only for the bump positions below, which the floorplan places on a 50 um grid centered on the block. There are three rows of four bumps, with VDD and VSS alternating and a 16 um footprint each. The feed points on the M9 straps under each bump are recorded in the sign-off configuration, 36 to a bump and 216 to a rail. The chip's bump grid must therefore fall on the block so that a VDD bump is centered at (28.842, 19.93) um in block coordinates. The plan's hand estimate needs three bump rows on the block, with the lowest row centered 5 to 31 um above the south edge. Other alignments have not been analysed, and with the own check's margin of 1.09 points none should be assumed to hold.
+The block takes its supply from bumps directly above it. Both IR drop figures of route-19 hold only for the bump positions below, which the floorplan places on a 50 um grid centered on the block. There are three rows of four bumps, with VDD and VSS alternating and a 16 um footprint each. The feed points on the M9 straps under each bump are recorded in the sign-off configuration, 36 to a bump and 216 to a rail. The chip's bump grid must therefore fall on the block so that a VDD bump is centered at (28.842, 19.93) um in block coordinates. The plan's hand estimate needs three bump rows on the block, with the lowest row centered 5 to 31 um above the south edge. Other alignments have not been analysed, and with the own check's margin of 1.09 points none should be assumed to hold.
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +173,7 @@ Clocks
 
 Paths between clk and axi_clk are timed as ordinary synchronous paths, so axi_clk must be delivered to its port with each rising edge on every other rising edge of clk at the clk port. The block is timed with the two ports in phase, inside its uncertainty of 35 ps for setup and 8 ps for hold. Skew that the chip leaves between the two ports is not budgeted elsewhere and comes out of that uncertainty. tck needs no relation to the other clocks, since every signal between tck and clk passes a two-flop synchronizer.
 
-The block's own trees deliver the clocks to its registers. The clk tree is built of BUFx12, with 457 ICGx1 clock gates, and each macro has a BUFx12 of its own, driven from the leaf nearest to its clock pins. axi_clk passes a chain of eight BUFx4 beside its port, which delays its tree until its mean register arrival matches that of clk at the SS corner. The table gives the insertion delay from each clock port to the mean arrival at the register clock pins in func mode (route-18 sign-off, extracted parasitics).
+The block's own trees deliver the clocks to its registers. The clk tree is built of BUFx12, with 457 ICGx1 clock gates, and each macro has a BUFx12 of its own, driven from the leaf nearest to its clock pins. axi_clk passes a chain of ten BUFx4 beside its port, which delays its tree until its mean register arrival matches that of clk at the SS corner. The table gives the insertion delay from each clock port to the mean arrival at the register clock pins in func mode (route-19 sign-off, extracted parasitics).
 
 .. list-table::
    :header-rows: 1
@@ -183,21 +183,21 @@ The block's own trees deliver the clocks to its registers. The clk tree is built
      - TT (ps)
      - FF (ps)
    * - clk
-     - 353.5
-     - 259.1
-     - 206.6
+     - 379.6
+     - 282.1
+     - 228.2
    * - axi_clk
-     - 333.8
-     - 245.6
-     - 194.1
+     - 378.6
+     - 278.5
+     - 219.9
    * - tck
-     - 140.5
-     - 101.7
-     - 80.6
+     - 136.6
+     - 98.9
+     - 78.6
 
-Around these means, the earliest port register of clk is 27.5 ps early at SS (u_select.cond_counter[14] at 326.0 ps), within the bar of 58.8 ps. At TT it is 20.1 ps early and at FF 16.6 ps. The macro clock pins arrive from 17.1 ps before to 42.1 ps after the register mean at SS (route-18, own clock report). The 162 observation flops are clocked later on purpose, about 60 ps after that mean, and none of them is a port register.
+Around these means, the port register of clk furthest from the mean is 46.8 ps from it at SS and 20.8 ps at FF, within the bar of 58.8 ps. The macro clock pins arrive from 24.8 ps before to 2.6 ps after the register mean at SS (route-19, own clock report). The 162 observation flops are clocked later on purpose, about 60 ps after that mean, and none of them is a port register.
 
-Every port budget of the plan counts from the clock at a register clock pin near the mean arrival, not from the clock port. The hand-off constraints therefore give each port delay with a reference pin of the delivered netlist (u_prefetch.generator_line[47]$_DFFE_PP_/CLK for clk in func and capture mode), and they apply to that netlist only. A netlist from another run needs its own views. At chip level the block is timed either with its Liberty models, whose arcs include the tree, or with its netlist and SPEF. The models carry no driving cell on the clock ports, so that the chip's own clock driver is not counted twice.
+Every port budget of the plan counts from the clock at a register clock pin near the mean arrival, not from the clock port. The hand-off constraints therefore give each port delay with a reference pin of the delivered netlist (u_stack_0.entry[10].stored[34]$_DFF_P_/CLK for clk in func mode), and they apply to that netlist only. A netlist from another run needs its own views. At chip level the block is timed either with its Liberty models, whose arcs include the tree, or with its netlist and SPEF. The models carry no driving cell on the clock ports, so that the chip's own clock driver is not counted twice.
 
 Resets
 ------
@@ -255,28 +255,28 @@ The block is one level, so the whole 3% IR limit of the specification is used in
    * - workload
      - func
      - SS
-     - 12.72
+     - 12.87
      - 33.60
-     - 46.32
-     - own IR check, route-18
+     - 46.47
+     - own IR check, route-19
    * - MBIST
      - mbist
      - SS
-     - 12.20
+     - 12.37
      - 33.60
-     - 45.80
-     - own IR check, route-18
+     - 45.97
+     - own IR check, route-19
    * - workload
      - func
      - TT
-     - 16.37
+     - 16.44
      - 76.60
-     - 92.98
-     - sign-off power check, route-18
+     - 93.03
+     - sign-off power check, route-19
 
-The cell figures come from the gate-level activity of the testbench's sustained workload run and of its MBIST run on the final netlist of route-18, with extracted parasitics. The macros are counted at the specification's full-rate figures, 3 mW per 256x64, 2 mW per 128x64 and 0.8 mW per 64x28, which is 33.6 mW for the 14 macros, because the workload reads every macro each cycle and MBIST drives all 14 at once. The sign-off power check adds the same 33.6 mW to the 43.0 mW that the kit's Liberty gives the macros, so its macro figure counts them twice. Power at the FF corner, MBIST at TT, and the shift and capture modes were not run.
+The cell figures come from the gate-level activity of the testbench's sustained workload run and of its MBIST run on the final netlist of route-19, with extracted parasitics. The macros are counted at the specification's full-rate figures, 3 mW per 256x64, 2 mW per 128x64 and 0.8 mW per 64x28, which is 33.6 mW for the 14 macros, because the workload reads every macro each cycle and MBIST drives all 14 at once. The sign-off power check adds the same 33.6 mW to the 43.0 mW that the kit's Liberty gives the macros, so its macro figure counts them twice. Power at the FF corner, MBIST at TT, and the shift and capture modes were not run.
 
-The own IR check loads the grid with 1.25 times the heavier run, the workload at SS, which is 57.9 mW or 91.9 mA on each rail at 0.63 V (25.2 mA of cells and 66.7 mA of macros). In route-18 it reads 12.06 mV (1.91%) on VDD, worst at (100.8, 135.8) um on M2 in the channel between u_cond[0].u_macro and u_cond[1].u_macro in the north row, and 10.92 mV (1.73%) on VSS, against a limit of 18.9 mV. The sign-off IR check of route-18 loads the grid with its own 92.98 mW at TT and 0.7 V, without the factor of 1.25, and reads 1.81% on VDD (12.7 mV at u_return[1].u_macro) and 1.80% on VSS (12.6 mV at u_return[0].u_macro). Both rest on the macro power figures and are estimates.
+The own IR check loads the grid with 1.25 times the heavier run, the workload at SS, which is 58.1 mW or 92.2 mA on each rail at 0.63 V (25.5 mA of cells and 66.7 mA of macros). In route-19 it reads 12.04 mV (1.91%) on VDD, worst at (100.8, 135.8) um on M2 in the channel between u_cond[0].u_macro and u_cond[1].u_macro in the north row, and 10.94 mV (1.74%) on VSS, against a limit of 18.9 mV. The sign-off IR check of route-19 loads the grid with its own 93.03 mW at TT and 0.7 V, without the factor of 1.25, and reads 1.81% on VDD (12.7 mV at u_return[1].u_macro) and 1.80% on VSS (12.6 mV at u_return[0].u_macro). Both rest on the macro power figures and are estimates.
 
 Test
 ----
@@ -323,9 +323,9 @@ In capture mode the reset synchronizers are bypassed, so rst_n and axi_rst_n res
 Scan
 ~~~~
 
-Every flop of the clk and axi_clk domains is a scan flop (SDFHx1), 11,255 in route-18, stitched into 16 chains from scan_in[15:0] to scan_out[15:0] on the east edge. The chains were ordered by placement after global placement and hold 703 or 704 flops each. They shift at 100 MHz with scan_en and test_mode high, clk and axi_clk running in phase at 10 ns. The scan ports are timed against clk at 40% of the shift period (4 ns) each way, and each chain starts and ends on a flop that no clock gate drives. The 91 flops of the TAP stay out of the chains, because the TAP runs the memory test.
+Every flop of the clk and axi_clk domains is a scan flop (SDFHx1), 11,255 in route-19, stitched into 16 chains from scan_in[15:0] to scan_out[15:0] on the east edge. The chains were ordered by placement after global placement and hold 703 or 704 flops each. They shift at 100 MHz with scan_en and test_mode high, clk and axi_clk running in phase at 10 ns. The scan ports are timed against clk at 40% of the shift period (4 ns) each way, and each chain starts and ends on a flop that no clock gate drives. The 93 flops of the TAP stay out of the chains, because the TAP runs the memory test.
 
-Every scan flop shifts from SI to QN and so inverts. A chain therefore returns the complement of the bit shifted in when it holds an odd number of inverting stages, as its table row states. A DLLx1 lockup latch, clocked by the launching clock and open while it is low, sits wherever a chain passes from one clock to the other. In route-18 that happens once, in chain 15, from clk to axi_clk.
+Every scan flop shifts from SI to QN and so inverts. A chain therefore returns the complement of the bit shifted in when it holds an odd number of inverting stages, as its table row states. A DLLx1 lockup latch, clocked by the launching clock and open while it is low, sits wherever a chain passes from one clock to the other. In route-19 that happens once, in chain 15, from clk to axi_clk.
 
 The macros cannot be scanned. The logic that drives them is observed by 162 observation flops beside the macros, 10 for a 256x64, 18 for a 128x64 and 5 for a 64x28. Each captures the parity of eight macro input pins at the BIST mux outputs, every Gth pin of the wrapper from pin g for flop g, as the specification gives them in its section Clocks, resets and modes. They are scan flops of clk in the chains like the others, capture in every mode, and are clocked about 60 ps after the mean of the other registers of clk. While scan_en is high, every macro's enables (ce and we, or ren and wen) are held low at the macro pins, so shifting never reads or writes a macro. A pattern can load a macro in capture cycles and read it back later, and the P1 data registers capture unknown values in a pattern that has not written the macro it reads. The BIST mux select is the MBIST controller's active register, so a pattern can observe either side of every mux.
 
@@ -341,14 +341,14 @@ The memory test runs March C- on all 14 macros at once, at the clk period, and i
 #. Select MBIST_STATUS (1001) and repeat 16-bit data scans until bit 1 (done) reads 1. Bits 15:2 of that same scan are the final fail bits of macros 13 to 0, since done reaches tck one clk cycle and one tck register after them.
 #. Select MBIST_CTRL again and shift a 0. The controller goes idle and clears done. The fail bits keep their value until the next start or a core reset.
 
-From the clk edge at which the controller leaves idle, busy is high for exactly 2,561 clk cycles, 2,560 of them for the operations of the march, and done rises one cycle after busy falls. fetch_req_ready and res_ready fall one cycle after the start and stay low for exactly 2,817 cycles (about 3.31 us at 1.176 ns), which covers the march and the 256-cycle invalidation walk after it. The cycle of each event is given in the interface specification, section TAP and MBIST. The testbench accepts 2,816 to 2,848 cycles for that closure. The own IR check of route-18 runs the testbench's MBIST run on the final netlist, and there each of the four complete runs closed the ports for 3,312.792 ns, which is 2,817 cycles. A run that a start of 0 or a TAP reset cuts short is followed by the same walk. After every run all table entries are invalid, and each thread waits for a fetch request, except one whose fetch request transferred at edge 0 or edge 1 of the run, the last two edges with the readies high, which issues that address as its next line after the walk.
+From the clk edge at which the controller leaves idle, busy is high for exactly 2,561 clk cycles, 2,560 of them for the operations of the march, and done rises one cycle after busy falls. fetch_req_ready and res_ready fall one cycle after the start and stay low for exactly 2,817 cycles (about 3.31 us at 1.176 ns), which covers the march and the 256-cycle invalidation walk after it. The cycle of each event is given in the interface specification, section TAP and MBIST. The testbench accepts 2,816 to 2,848 cycles for that closure. In route-18, the own IR check's MBIST run on that run's final netlist showed each of its four complete runs closing the ports for 3,312.792 ns, which is 2,817 cycles. That figure was not read again on route-19's netlist, on which the testbench's own check of the closure passed in gate simulation. A run that a start of 0 or a TAP reset cuts short is followed by the same walk. After every run all table entries are invalid, and each thread waits for a fetch request, except one whose fetch request transferred at edge 0 or edge 1 of the run, the last two edges with the readies high, which issues that address as its next line after the walk.
 
 The TAP has no boundary register. It joins the chip's TAP chain in series, sharing tck, tms and trst_n with the other TAPs, and tdo_en can enable the chip's TDO driver when the block is last in the chain. The parts of IEEE 1149.1 that it implements are listed in the interface specification, section TAP and MBIST.
 
 Chains
 ~~~~~~
 
-The table below is generated from the hand-off chain definition of route-18 by ``python3 scripts/chain_def.py --rst build/handoff/beryl_btb_chains.json``. The definition also names every flop in shift order.
+The table below is generated from the hand-off chain definition of route-19 by ``python3 scripts/chain_def.py --rst build/handoff/beryl_btb_chains.json``. The definition also names every flop in shift order.
 
 .. list-table::
    :header-rows: 1
@@ -452,8 +452,8 @@ The table below is generated from the hand-off chain definition of route-18 by `
    * - 15
      - scan_in[15] to scan_out[15]
      - 703
-     - clk (667), then axi_clk (36)
-     - scan_lockup_0 (clk) after flop 667
+     - clk (665), then axi_clk (38)
+     - scan_lockup_0 (clk) after flop 665
      - yes
 
 Estimates and checks not run
@@ -461,7 +461,7 @@ Estimates and checks not run
 
 The kit's SRAM macros have a typical view only. Their timing is derated by 10% either way at every corner, so every path into or out of a macro, the redirect loop included, is an estimate. Their power is taken from the specification's full-rate figures, so the power and IR figures above are estimates. The kit has no layout for them, so they are empty cells in the GDS, and DRC and LVS take them as their LEF pins. The chip's own memory layouts must be merged in their place.
 
-The following were not run, or did not pass, in route-18:
+The following were not run, or did not pass, in route-19:
 
 * DRC ran on 196 of the die's 294 windows, over ten draws of about 59 windows each, and 98 windows were never checked. The router's own checker finds 762 markers in the routed die, 64 of them between two nets, that sign-off's routing check does not report, and a window that no draw checked may hold one of them. ASAP7 has no LVS deck, so LVS traced the metal and vias to the cell pins without extracting devices. The kit has no antenna rules.
 * Equivalence was proved with scan_en and test_mode at 0 only. The chains and the observation flops were checked by the project's scan shift simulation with its own 12 capture patterns. No test patterns were generated by ATPG, and no fault coverage was graded.
@@ -471,7 +471,7 @@ The following were not run, or did not pass, in route-18:
 Hand-off views
 --------------
 
-The views were built by ``make handoff`` from the final database, GDS and SPEF of route-18, the run of record, made from commit 05144e6, and ``make handoff-check-test`` checked them there against the ports of the RTL (every view checked) and showed the check failing on a broken copy. No view is committed.
+The views were built by ``make handoff`` from the final database, GDS and SPEF of route-19, the run of record, made from commit f4a7b4c, and ``make handoff-check-test`` checked them there against the ports of the RTL (every view checked) and showed the check failing on a broken copy. No view is committed.
 
 .. list-table::
    :header-rows: 1

@@ -885,7 +885,7 @@ rst_n and axi_rst_n are synchronized in their own domains, and each reset ends a
      - afterwards
    * - rst_n (core)
      - fetch_req_ready, res_ready, pred_valid and pf_req_valid are low. fill_out still follows fill_in. STATUS bit 2 reads 1 and the drop counters read 0. The AXI registers and the TAP keep their state, and an MBIST run aborts.
-     - Queues, pointers and counters are empty or zero, and return stack entries are undefined. The walk runs, and fetch_req_ready rises when it ends, about 260 clk cycles after rst_n rises. Both threads wait for a fetch request. If MBIST_CTRL still holds start, the run begins again after the reset and the walk follows it. The walk after the reset also serves a FLUSH written before or during the reset, and FLUSH reads 1 while it runs.
+     - Queues, pointers and counters are empty or zero, and return stack entries are undefined. The walk runs, and fetch_req_ready rises when it ends, about 260 clk cycles after rst_n rises. Both threads wait for a fetch request. If MBIST_CTRL still holds start, the run begins again after the reset and the walk follows it. The walk after the reset also serves a FLUSH written before or during the reset, and FLUSH reads 1 from that write until the walk ends.
    * - axi_rst_n (AXI)
      - axi_awready, axi_wready, axi_arready, axi_bvalid and axi_rvalid are low. A transaction in progress is lost.
      - The AXI registers hold their reset values, and the core uses CTRL 0x7F and PF_DEPTH 2 from then on. The core keeps running. No walk starts, and the drop counters keep their counts. A walk that a FLUSH requested before the reset still runs, but FLUSH reads 1 only while it runs.

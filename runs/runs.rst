@@ -329,3 +329,23 @@ not reached.
      - 0 at sign-off (routing, and drc on the windows drawn)
      - 9,292
      - eco-1.rst
+   * - route-19, first tree
+     - cee19b6, `make signoff` from a clean checkout with an empty build folder, moved to e5f79b1 during the tree stage
+     - clock trees, stopped in the repair
+     - -138.9 at the tree, install-queue clock gate enables
+     - -56,156.8 at the tree
+     - not reached
+     - not routed
+     - not routed
+     - not read
+     - route-19.rst
+   * - route-19
+     - the same checkout moved to e605047 (tree stage), 610c32b and f4a7b4c (hold buffers and SLVT flops in the DRC stage), each time going on from the stage that changed
+     - GDS, whole sign-off and own checks
+     - +5.0 at sign-off
+     - 0
+     - +0.04 ps at FF at sign-off (mbist; +0.06 in the other modes)
+     - 0
+     - 0 at sign-off (routing, and drc on the windows drawn)
+     - 9,306
+     - route-19.rst

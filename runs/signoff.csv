@@ -1,24 +1,24 @@
 name,figure,value
-beryl_btb,bench_cycles,11708
+beryl_btb,bench_cycles,12051
 beryl_btb,bench_fill_lines_per_kcycle,1000
 beryl_btb,bench_lookups_1t_per_kcycle,1000
 beryl_btb,bench_lookups_per_kcycle,1000
 beryl_btb,bench_sustained_end_ns,4248
 beryl_btb,bench_sustained_start_ns,3072
 beryl_btb,bench_taken_bubbles_x100,200
-beryl_btb,cell_area_um2,9292.11
+beryl_btb,cell_area_um2,9306.47
 beryl_btb,core_area_um2,27564
 beryl_btb,die_area_um2,29046.7
 beryl_btb,excepted_endpoints,3026
 beryl_btb,exceptions,15
-beryl_btb,hold_slack_ns,0.00342
+beryl_btb,hold_slack_ns,3.7e-05
 beryl_btb,max_delays_ns,1.176
 beryl_btb,period_ns,1.176
-beryl_btb,power_mw,92.9755
-beryl_btb,setup_slack_ns,0.010009
-beryl_btb,synth_cells,49902
-beryl_btb,timed_endpoints,100095
-beryl_btb,wire_length_um,590575
+beryl_btb,power_mw,93.0323
+beryl_btb,setup_slack_ns,0.005001
+beryl_btb,synth_cells,49772
+beryl_btb,timed_endpoints,100103
+beryl_btb,wire_length_um,590949
 beryl_btb_eco1,bench_cycles,12051
 beryl_btb_eco1,bench_fill_lines_per_kcycle,1000
 beryl_btb_eco1,bench_lookups_1t_per_kcycle,1000
