@@ -257,9 +257,21 @@ in the drawn windows.
      - 59, 58
      - 96, 126
      - 0
+   * - seeds 4, 5
+     - 59 each
+     - 143, 158
+     - 0
+   * - seeds 6, 7
+     - 59 each
+     - 170, 181
+     - 0
+   * - seeds 8, 9
+     - 59 each
+     - 189, 195
+     - 0
 
-Eleven of the 58 markers of the router's checker between two nets lie in windows that these draws took,
-and the deck reported none of them.
+Nine draws covered 195 of the 294 windows, and 99 were never checked. Seventeen of the 58 markers of the
+router's checker between two nets lie in drawn windows, and the deck reported none of them.
 
 Release run
 -----------
@@ -270,7 +282,6 @@ checkout and build folder after ``make signoff`` ended; its result is not record
 Not run
 -------
 
-168 of the die's 294 windows were not drawn by the DRC deck, and the router's checker's 47 other markers
-between two nets lie in them or in windows not yet counted. The release run's result is not part of this
-record. No ATPG was run and no fault coverage was graded. Hold at FF passes by 0.04 ps, with no margin
+99 of the die's 294 windows were not drawn by the DRC deck, and 41 of the router's checker's markers
+between two nets lie in them. No ATPG was run and no fault coverage was graded. Hold at FF passes by 0.04 ps, with no margin
 for a change of extraction or library.

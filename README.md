@@ -64,7 +64,7 @@ record do not apply. Every own check passed.
 | reset | no control output unknown after reset | the four-state reset simulation of the final netlist passes | route-19, own checks |
 | constraints by mode | budgets, derates and exceptions of the specification | sdc, constrained and exceptions pass every item in all four modes | route-19 sign-off |
 | MBIST and review checks on the routed netlist | every macro passes | gate simulation passes all 24 runs on the synthesized and final netlists | route-19 sign-off |
-| routing, DRC and LVS | clean | routing, DRC and LVS pass; DRC on the 59 of 294 windows that the record run drew, two further draws (seeds 2 and 3) covered 126 windows together without a marker; 168 windows were not checked | route-19 sign-off, further DRC draws |
+| routing, DRC and LVS | clean | routing, DRC and LVS pass; DRC on the 59 of 294 windows that the record run drew, eight further draws (seeds 2 to 9) covered 195 windows together without a marker; 99 windows were never checked | route-19 sign-off, further DRC draws |
 | slew | at most 0.32 ns | no pin over at any corner (electrical, 25 of 25 items) | route-19 sign-off |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 caught and 20 of 20 in control logic | route-19 sign-off |
 | coverage | 90% of lines and branches from RTL freeze | 99.1% of lines, 98.8% of branches | route-19 sign-off |
@@ -112,7 +112,7 @@ sentence on when an install sets its not-recently-used bit is corrected. The lay
 synthesis: route-19 is `make signoff` from a clean checkout of cee19b6 with an empty build folder, moved to
 f4a7b4c as the tree stage and the hold repairs were added, and its verdict is SIGNOFF PASS with every own check passing.
 
-Open: the release run of route-19, and the DRC draws over the 168 windows that no draw has taken. The
+Open: the release run of route-19, and the DRC draws over the 99 windows that no draw has taken. The
 weaknesses below stand. signoff/pending is empty.
 
 Known weaknesses:
@@ -131,7 +131,7 @@ Known weaknesses:
   the specification's figure only.
 - Detailed routing ends with its own count at 0 but leaves markers on the borders of its work regions,
   which the router's checker finds afterwards (route-19: 759 markers, 58 of them between two nets).
-  Sign-off's routing check reports none of them, and the DRC draws checked 126 of the 294 windows, so
+  Sign-off's routing check reports none of them, and the DRC draws checked 195 of the 294 windows, so
   an unchecked window may hold one. The flow's scan lists them in build/flow/reports/.../5_3_drc_scan_0.txt.
   The DRC repair and the hold buffers take their lists from sign-off's reports of the same layout, and the
   router does not keep corner spacing to held wires, so a changed flow input that moves routing needs both
