@@ -276,8 +276,11 @@ router's checker between two nets lie in drawn windows, and the deck reported no
 Release run
 -----------
 
-``signoff run signoff/beryl_btb.toml --release -j 8 --out build/signoff/release`` was started on the same
-checkout and build folder after ``make signoff`` ended; its result is not recorded here.
+``signoff run signoff/beryl_btb.toml --release -j 8 --out build/signoff/release`` on the same checkout and
+build folder, after ``make signoff`` ended and beside the DRC draws, passed in 49 min 43 s::
+
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS beryl_btb: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 Not run
 -------

@@ -341,7 +341,7 @@ not reached.
      - route-19.rst
    * - route-19
      - the same checkout moved to e605047 (tree stage), 610c32b and f4a7b4c (hold buffers and SLVT flops in the DRC stage), each time going on from the stage that changed
-     - GDS, whole sign-off and own checks
+     - GDS, whole sign-off and own checks, release run
      - +5.0 at sign-off
      - 0
      - +0.04 ps at FF at sign-off (mbist; +0.06 in the other modes)

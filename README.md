@@ -24,7 +24,7 @@ that the netlist names without a unit takes the unit of most of its loads.
 |---|---|---|---|---|
 | 1.0 | 9415ebe (built from 46531fc) | route-15 | SIGNOFF PASS, and the release run passed (30 checks) | first signed-off block; the observation flops of review R3 are not in its layout |
 | 1.1 | 05144e6 | route-18 | SIGNOFF PASS, and the release run passed (30 checks) | the 162 observation flops of review R3 in the layout, timed at speed, with scan capture patterns and new checks, and a reroute of the net of the router's one missed spacing marker ahead of the ECO stage |
-| 1.2 | f4a7b4c | route-19 | SIGNOFF PASS (29 checks) | prefetch requests stay in the target's 4 KiB page; FLUSH reads 1 until the walk that serves it has ended, through MBIST runs and core resets; MBIST done rises one cycle after the last fail bit and reaches tck one register after the fail bits; a new layout from synthesis, with SLVT cells on the install-queue clock gate enables and hold buffers or SLVT flops on 36 fill and scan inputs |
+| 1.2 | f4a7b4c | route-19 | SIGNOFF PASS, and the release run passed (30 checks) | prefetch requests stay in the target's 4 KiB page; FLUSH reads 1 until the walk that serves it has ended, through MBIST runs and core resets; MBIST done rises one cycle after the last fail bit and reaches tck one register after the fail bits; a new layout from synthesis, with SLVT cells on the install-queue clock gate enables and hold buffers or SLVT flops on 36 fill and scan inputs |
 
 Release 1.0 stays buildable from its own commit with `make signoff`, release 1.1 from 05144e6, and release
 1.2 from f4a7b4c. Release 1.2 was first made as an ECO of the page rule on 1.1's final database
@@ -112,8 +112,11 @@ sentence on when an install sets its not-recently-used bit is corrected. The lay
 synthesis: route-19 is `make signoff` from a clean checkout of cee19b6 with an empty build folder, moved to
 f4a7b4c as the tree stage and the hold repairs were added, and its verdict is SIGNOFF PASS with every own check passing.
 
-Open: the release run of route-19, and the DRC draws over the 99 windows that no draw has taken. The
-weaknesses below stand. signoff/pending is empty.
+The release run of sign-off passed on route-19 (30 checks), nine DRC draws passed on 195 of the 294
+windows, and the hand-off views and the chain definition were built from route-19 and checked.
+signoff/pending is empty.
+
+Open: the DRC draws over the 99 windows that no draw has taken. The weaknesses below stand.
 
 Known weaknesses:
 
