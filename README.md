@@ -230,7 +230,7 @@ build/ should be a link to a folder outside the checkout, so that a fresh checko
 
 `make handoff` writes the integration views into build/handoff from the routed database, its GDS and its
 extracted SPEF, and then checks them against the RTL's ports. They were last built and checked from the final
-database of route-18, the run of record of release 1.1 (`make handoff handoff-check-test`, 9 min 0 s, every view checked). The integration
+database of route-19, the run of record of release 1.2 (`make handoff handoff-check-test`, every view checked). The integration
 notes (doc/integration.rst) list them with the run and commit that built them. Nothing built is committed.
 
 | file | contents |
